@@ -53,7 +53,11 @@ from a register at the slice's edge. With that and a hold margin of 12 ps, the t
      - 53.4%
      - 12.6%
 
-Global route had no overflow, with M2 at 46% and M3 at 37% of their tracks.
+Global route had no overflow, with M2 at 46% and M3 at 37% of their tracks. The flow's routing-usage picture of
+the final database shows the densest tiles above the memory row and in the channels between the memories, none of
+them full:
+
+.. image:: slice-a0-congestion.png
 
 Detailed route
 --------------
