@@ -84,18 +84,23 @@ top-bumps: ## Top: bump feed points for sign-off (signoff/rsc_top.bumps.toml), f
 top-ir: ## Top: static drop estimate from the bumps, on the final database
 	$(MAKE) --no-print-directory top-run SCRIPT=flow/rsc_top/ir.tcl
 
-TOP_FLAT = sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+# Flat timing reads each level's sign-off folder of one variant (FLAT_VARIANT=b0 at 1111 ps)
+FLAT_VARIANT ?= a0
+FLAT_PERIOD_PS = $(if $(filter b0,$(FLAT_VARIANT)),1111,1149)
+TOP_FLAT = FLAT_TOP=$(or $(FLAT_TOP),$(BUILD)/signoff/rsc_top-$(FLAT_VARIANT)) \
+  FLAT_SLICE=$(or $(FLAT_SLICE),$(BUILD)/signoff/rsc_slice-$(FLAT_VARIANT)) CLOCK_PERIOD_PS=$(FLAT_PERIOD_PS) \
+  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
 
 top-flat-timing: ## Top: flat setup, hold, skew and insertion through the slices, in both modes
-	FLAT_MODE=func $(TOP_FLAT)
-	FLAT_MODE=shift $(TOP_FLAT)
+	FLAT_MODE=func $(TOP_FLAT) 2>&1 | tee $(TOP_WORK)/flat_$(FLAT_VARIANT)_func.log; test $${PIPESTATUS[0]} -eq 0
+	FLAT_MODE=shift $(TOP_FLAT) 2>&1 | tee $(TOP_WORK)/flat_$(FLAT_VARIANT)_shift.log; test $${PIPESTATUS[0]} -eq 0
 
 # Show that the flat check fails: the top's parasitics read as the slice's, so no slice copy is annotated
 top-flat-timing-bad: ## Top: run the flat check on wrong parasitics and expect it to fail
 	rm -rf $(TOP_WORK)/flat_bad && mkdir -p $(TOP_WORK)/flat_bad/layout
-	cp -r $(or $(FLAT_SLICE),$(BUILD)/signoff/rsc_slice)/layout/. $(TOP_WORK)/flat_bad/layout/
-	cp -r $(or $(FLAT_TOP),$(BUILD)/signoff/rsc_top)/parasitics $(TOP_WORK)/flat_bad/parasitics
-	! FLAT_SLICE=$(TOP_WORK)/flat_bad $(TOP_FLAT)
+	cp -r $(or $(FLAT_SLICE),$(BUILD)/signoff/rsc_slice-$(FLAT_VARIANT))/layout/. $(TOP_WORK)/flat_bad/layout/
+	cp -r $(or $(FLAT_TOP),$(BUILD)/signoff/rsc_top-$(FLAT_VARIANT))/parasitics $(TOP_WORK)/flat_bad/parasitics
+	! $(MAKE) --no-print-directory top-flat-timing FLAT_SLICE=$(TOP_WORK)/flat_bad
 
 # One ORFS step or a script in the flow's setting, for debugging (make top-step STEP=do-3_3_place_gp)
 top-step:

@@ -9,6 +9,7 @@ signoff: ## every level from RTL to GDS, B0 included, then sign-off of each and 
 	$(MAKE) --no-print-directory signoff-build
 	$(MAKE) --no-print-directory signoff-runs
 	$(MAKE) --no-print-directory checks top-flat-timing
+	$(MAKE) --no-print-directory top-flat-timing FLAT_VARIANT=b0
 
 # Build the levels in order
 # Each target can be run alone to restart from the stage whose inputs changed.

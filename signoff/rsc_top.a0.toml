@@ -5,6 +5,13 @@ synth = "build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v"
 odb = "build/rsc_top/results/asap7/rsc_top/base/6_final.odb"
 gds = "build/rsc_top/results/asap7/rsc_top/base/6_final.gds"
 
+# The A0 slice's hand-off views
+[[macro]]
+name = "rsc_slice"
+lef = "build/rsc_slice/views/rsc_slice.lef"
+gds = "build/rsc_slice/views/rsc_slice.gds"
+lib = { slow = "build/rsc_slice/views/rsc_slice_slow.lib", typical = "build/rsc_slice/views/rsc_slice_typical.lib", fast = "build/rsc_slice/views/rsc_slice_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rsc_top.sdc"]

@@ -5,6 +5,13 @@ synth = "build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v"
 odb = "build/rsc_top/eco/b0/6_final.odb"
 gds = "build/rsc_top/eco/b0/6_final.gds"
 
+# The B0 slice's views, written from its ECO round by make slice-b0-views
+[[macro]]
+name = "rsc_slice"
+lef = "build/rsc_slice/eco/results/asap7/rsc_slice/b0/rsc_slice.lef"
+gds = "build/rsc_slice/eco/b0/6_final.gds"
+lib = { slow = "build/rsc_slice/eco/results/asap7/rsc_slice/b0/rsc_slice_slow.lib", typical = "build/rsc_slice/eco/results/asap7/rsc_slice/b0/rsc_slice_typical.lib", fast = "build/rsc_slice/eco/results/asap7/rsc_slice/b0/rsc_slice_fast.lib" }
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]

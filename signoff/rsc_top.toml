@@ -28,12 +28,6 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
 [[macro]]
-name = "rsc_slice"
-lef = "build/rsc_slice/views/rsc_slice.lef"
-gds = "build/rsc_slice/views/rsc_slice.gds"
-lib = { slow = "build/rsc_slice/views/rsc_slice_slow.lib", typical = "build/rsc_slice/views/rsc_slice_typical.lib", fast = "build/rsc_slice/views/rsc_slice_fast.lib" }
-
-[[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
