@@ -119,3 +119,12 @@ set_false_path -hold -from [get_ports ref_rst_n]
 # period and hold is not checked.
 set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk] $clk_period
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
+
+# Slice word bits held low
+# Every slice ties word bits 125:122, 115:114, 79:73 and 65:64 low (the slice's sign-off lists them as constant
+# outputs), so its timing view has no arc to them. Case analysis states the constant at each slice pin, so that the
+# queue flops that store these bits are not taken as unconstrained or fed from an asynchronous source.
+set slice_zero_bits {64 65 73 74 75 76 77 78 79 114 115 122 123 124 125}
+foreach bit $slice_zero_bits {
+  set_case_analysis 0 [get_pins u_slice*/ent_data[$bit]]
+}
