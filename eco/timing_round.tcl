@@ -80,13 +80,45 @@ eco::report_timing flow_mode
 # Repair slew and capacitance
 # The repair runs in this mode because it leaves the scan enable nets alone while they are constant,
 # and sign-off still holds them to the slew limit.
+# ECO_SLEW_MARGIN_PCT makes up for the repair's wire model, which reads the long nets between the top and the slices
+# 20 to 42% faster than their extraction (run top-a0-route2).
+set design_options {}
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN_PCT]} {
+  set design_options [list -slew_margin $::env(ECO_SLEW_MARGIN_PCT)]
+}
+
+# Keep the repair off the other inputs of the frozen clock cells
+# A buffer cannot go in front of a dont_touch load, which stops repair_design (RSZ-3006) on the scan
+# enable nets of the clock gates.
+set clock_nets [lmap net [get_nets -of_objects [get_pins -of_objects [get_cells $clock_cells] -filter "direction == output"]] {
+  get_full_name $net
+}]
+set gate_nets {}
+foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $clock_cells] -filter "direction == input"]] {
+  if {[get_full_name $net] ni $clock_nets} {
+    lappend gate_nets $net
+  }
+}
 if {[eco::electrical_violations]} {
-  log_cmd repair_design
+  set_dont_touch $gate_nets
+  log_cmd repair_design {*}$design_options
+  unset_dont_touch $gate_nets
   eco::report_timing design_repaired
+  report_check_types -max_slew -violators
+
+  # Win back the setup that the new buffers cost
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  eco::report_timing design_setup_repaired
 }
 
 # Repair hold
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -skip_buffer_removal -verbose
+# ECO_HOLD_SETUP_MARGIN_PS keeps hold buffers off paths within that much of the setup limit.
+set hold_options {}
+if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN_PS]} {
+  set hold_options [list -setup_margin $::env(ECO_HOLD_SETUP_MARGIN_PS)]
+}
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) {*}$hold_options -skip_buffer_removal -verbose
 eco::report_timing hold_repaired
 
 # Stop if the round touches too much

@@ -3,6 +3,11 @@
 ECO_PERIOD_PS := 1111
 ECO_TOUCH_LIMIT_PCT := 4
 ECO_SLVT_LIMIT_PCT := 32
+
+# Setup margin of the repair
+# The repair judges the nets it changes on global-route estimates, which read about 20 ps better
+# than their extraction after routing (run slice-b0-round1: +5.2 ps estimated, -15.5 ps extracted).
+ECO_SETUP_MARGIN_PS := 25
 ECO_ROUND = $(CURDIR)/eco/timing_round.tcl
 ECO_REPORT = $(CURDIR)/eco/b0_report.tcl
 
@@ -16,15 +21,18 @@ ECO_SLICE_FROZEN ?= $(SLICE_A0_RESULTS)
 ECO_SLICE_WORK ?= $(BUILD)/rsc_slice/eco
 ECO_SLICE_RESULTS = $(ECO_SLICE_WORK)/results/asap7/rsc_slice/b0
 ECO_SLICE_OUT = $(ECO_SLICE_WORK)/b0
+ECO_SLICE_ROUND1 = $(ECO_SLICE_WORK)/round1
+ECO_SLICE_START ?= $(ECO_SLICE_FROZEN)
 
 ECO_SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SLICE_CONFIG) \
   WORK_HOME=$(abspath $(ECO_SLICE_WORK)) \
   DONT_USE_CELLS="$(SLICE_DONT_USE)" \
-  ECO_START=$(abspath $(ECO_SLICE_FROZEN))/6_final.odb \
-  ECO_START_SPEF=$(abspath $(ECO_SLICE_FROZEN))/6_final.spef \
+  ECO_START=$(abspath $(ECO_SLICE_START))/6_final.odb \
+  ECO_START_SPEF=$(abspath $(ECO_SLICE_START))/6_final.spef \
   ECO_SDC=$(CURDIR)/constraints/rsc_slice.sdc \
-  ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 \
+  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 \
+  ECO_HOLD_SETUP_MARGIN_PS=$(ECO_HOLD_SETUP_MARGIN_PS) \
   $(ECO_ARGS)
 
 # Top
@@ -48,7 +56,7 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_START=$(abspath $(ECO_TOP_FROZEN))/6_final.odb \
   ECO_START_SPEF=$(abspath $(ECO_TOP_FROZEN))/6_final.spef \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
-  ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=5 ECO_DISPLACEMENT_UM=5 \
+  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=5 ECO_DISPLACEMENT_UM=5 \
   $(ECO_ARGS)
 
 ECO_FINAL_FILES = 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef 6_final.sdc
@@ -61,13 +69,31 @@ for mode in func shift; do \
 	done
 endef
 
-.PHONY: slice-b0 slice-b0-views top-b0
+.PHONY: slice-b0 slice-b0-round2 slice-b0-views top-b0
 
-slice-b0: ## slice B0: timing round on the frozen A0 slice, then fill, extraction, reports and GDS
+# Two rounds
+# The first starts from the frozen A0 slice and the second from the first one's extraction, because the
+# repair judges the nets that it changes on estimates (run slice-b0-run2: +10.0 ps estimated, -2.7 ps
+# extracted). Each round is legalized, routed, filled and extracted.
+slice-b0: ## slice B0: two timing rounds on the frozen A0 slice, then fill, extraction, reports and GDS
 	@test -f $(ECO_SLICE_FROZEN)/6_final.odb || { echo "eco: no frozen A0 slice in $(ECO_SLICE_FROZEN)"; exit 1; }
 	rm -rf $(ECO_SLICE_WORK)
 	$(call eco_report,$(ECO_SLICE_ORFS),frozen,$(abspath $(ECO_SLICE_FROZEN)))
 	$(ECO_SLICE_ORFS) run RUN_SCRIPT=$(ECO_ROUND) RUN_LOG_NAME_STEM=5_eco
+	$(ECO_SLICE_ORFS) do-finish
+	$(call eco_report,$(ECO_SLICE_ORFS),round1,$(abspath $(ECO_SLICE_RESULTS)))
+	mkdir -p $(ECO_SLICE_ROUND1)
+	cp $(ECO_SLICE_RESULTS)/6_final.odb $(ECO_SLICE_RESULTS)/6_final.spef $(ECO_SLICE_ROUND1)/
+	cp -r $(ECO_SLICE_WORK)/logs $(ECO_SLICE_WORK)/reports $(ECO_SLICE_ROUND1)/
+	$(MAKE) --no-print-directory slice-b0-round2
+
+# The second round's hold repair keeps off paths within the setup margin, since in the first one it took
+# 15 ps of setup (run slice-b0-run2).
+slice-b0-round2: ECO_SLICE_START = $(ECO_SLICE_ROUND1)
+slice-b0-round2: ECO_HOLD_SETUP_MARGIN_PS = $(ECO_SETUP_MARGIN_PS)
+slice-b0-round2: ## slice B0: the second timing round, from the first one's extraction
+	@test -f $(ECO_SLICE_ROUND1)/6_final.spef || { echo "eco: no first B0 round in $(ECO_SLICE_ROUND1)"; exit 1; }
+	$(ECO_SLICE_ORFS) run RUN_SCRIPT=$(ECO_ROUND) RUN_LOG_NAME_STEM=5_eco2
 	$(ECO_SLICE_ORFS) do-finish
 	$(ECO_SLICE_ORFS) do-gds
 	$(call eco_report,$(ECO_SLICE_ORFS),final,$(abspath $(ECO_SLICE_RESULTS)))

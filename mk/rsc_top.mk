@@ -29,7 +29,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	NUM_CORES=$(THREADS)
 
-.PHONY: top-check-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-all top-clean
+.PHONY: top-check-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-close top-all top-clean
 .PHONY: top-image top-bumps top-ir top-flat-timing top-flat-timing-bad top-step top-run
 
 top-check-views:
@@ -64,12 +64,34 @@ top-final: top-check-views ## Top: fill, extraction, reports and merged GDS from
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 
+# Closing round
+# The routed top is closed at 1149 ps by the scripted timing round on its final database. Extraction left long
+# stream nets along the slices over the slew limit and a few scan inputs of the slices short of hold, which the
+# flow had judged on estimates (run top-a0-route2). The repair's wire model read those nets up to 42% faster than
+# extraction, hence the slew margin. Its result, flow variant a0, is the frozen A0 top. The touch limit is the
+# round's own, since the 4% of the specification binds B0 only.
+TOP_A0_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/a0
+TOP_CLOSE_ORFS = $(TOP_ORFS) \
+  FLOW_VARIANT=a0 \
+  ECO_START=$(TOP_RESULTS)/6_final.odb \
+  ECO_START_SPEF=$(TOP_RESULTS)/6_final.spef \
+  ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
+  ECO_PERIOD_PS=1149 ECO_TOUCH_LIMIT_PCT=8 ECO_SLVT_LIMIT_PCT=20 \
+  ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=45
+
+top-close: top-check-views ## Top: closing round at 1149 ps on the final database, then fill, extraction and GDS
+	rm -rf $(TOP_A0_RESULTS)
+	mkdir -p $(TOP_A0_RESULTS)
+	$(TOP_CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_round.tcl RUN_LOG_NAME_STEM=5_close
+	QT_QPA_PLATFORM=offscreen $(TOP_CLOSE_ORFS) do-finish do-gds
+
 top-all: top-synth ## Top: every stage in order
 	$(MAKE) top-floorplan
 	$(MAKE) top-place
 	$(MAKE) top-cts
 	$(MAKE) top-route
 	$(MAKE) top-final
+	$(MAKE) top-close
 
 top-image: ## Top: layout pictures of the latest database
 	for view in placement power; do \
