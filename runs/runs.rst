@@ -85,6 +85,17 @@ table.
      - 47,352
      - 53.4%
      - Slice B0 round 1
+   * - slice-b0-run2
+     - rsc_slice
+     - B0, two rounds, final, extracted (1111 ps); database lost with its machine
+     - -1.9
+     - -1.9
+     - +10.0
+     - 0
+     - 0 router violations
+     - 47,402
+     - not recorded
+     - Slice B0 run 2
    * - top-a0-route1
      - rsc_top
      - detailed route, stopped (early slice views)
@@ -98,15 +109,15 @@ table.
      - Top A0 route 1
    * - top-a0-route2
      - rsc_top
-     - global route (final slice views)
-     - +7.5
+     - final, extracted (final slice views), before the closing round
+     - +12.7 (sign-off)
      - 0
-     - +10.0
+     - -7.3 (sign-off)
      - 0
-     - not routed
+     - 0 router violations; sign-off DRC and LVS pass
      - 18,127
      - not recorded
-     - Top A0 route 1
+     - Top A0 route 2
    * - top-a0-flow-trial
      - rsc_top
      - final, extracted (slice estimate)

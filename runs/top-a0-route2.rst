@@ -19,7 +19,12 @@ The router reached no violation in six iterations and 1 h 46 min, on a machine s
    [INFO DRT-0199]   Number of violations = 9.      (iteration 3)
    [INFO DRT-0199]   Number of violations = 0.      (iteration 5)
 
-The final stage placed 254,337 fill and decap cells and wrote the GDS with the slices' layout merged in.
+The final stage placed 254,337 fill and decap cells and wrote the GDS with the slices' layout merged in. The
+picture shows every layer of the routed top: the four slices in a row under the M7 to M9 mesh, the policy memories
+in the north band and the FIFO memories in the south band, and the pins on the west edge and at the middle of the
+north and south edges.
+
+.. image:: top-a0-route2-routed.png
 
 Sign-off of the routed top
 --------------------------

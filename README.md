@@ -10,14 +10,17 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 ![Routed slice](runs/slice-a0-routed.png)
 
 **State: not signed off.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml` gives SIGNOFF PASS
-rsc_slice-a0 on the closed A0 slice of run slice-a0-route3. The top was placed, given its clock tree and routed
-around the slice's early views (run top-a0-route1), which stopped on two pin shorts that its pin script now avoids.
-Rebuilt with that fix and the final slice views, the top reached global route at +7.5 ps (run top-a0-route2). It has
-no final database and no sign-off run yet, so the engine as a whole is open, and so is B0. Every figure below names
+rsc_slice-a0 on the closed A0 slice of run slice-a0-route3. The top was routed to GDS around the final slice views
+(run top-a0-route2). Its whole sign-off run passed DRC, LVS, gate-level simulation, equivalence and the mutants,
+and left three misses: 65 long stream nets over the slew limit, five slice scan inputs short of hold by up to
+7.3 ps, and a VSS drop of 1.48% against the top's 1.4%. The top's closing round (`make top-close`), which repairs
+the first two, was started and had not finished, so the top has no closed A0 database and B0 of the top has not
+been run. Flat timing through the hierarchy misses setup by 24.0 ps and skew by 22.6 ps. Every figure below names
 its run; the runs are described in `runs/`, and every open item stands in `signoff/pending` with its figure. RTL
 freeze is declared at commit `9e31417` (later RTL changes need a reason from a report, a review or a failing test,
-named in the commit). The figures come from runs of the RTL, bench and flows as committed up to `0312b67`; the top's
-global-route figures come from the pin fix at `2cc752b`.
+named in the commit). The slice figures come from the RTL, bench and flows as committed up to `0312b67`, the top's
+route and sign-off figures from `c8cea25` (its crossings and constrained checks from the SDC of `4a7b7be`), and the
+B0 slice figures from `6bb888b`.
 
 ## Targets and results
 
@@ -36,13 +39,13 @@ global-route figures come from the pin fix at `2cc752b`.
 | Slice utilization | 52% | 51.9% placed, 53.4% routed | slice-a0-route3 |
 | Slice clock insertion | 270 ps budget inside the slice | 219.8 ps mean, 33 ps spread (slow, extracted) | slice-a0-route3 |
 | SLVT share | at most 32% per level, 20% planned at A0 | slice 12.6% | `make check-vt-slice` on the A0 slice |
-| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops; all 36 top-level chains shift (top 1,562, 1,563, 1,563 and 8 flops) on a global-route top | `make check-scan-*`, A0 slice and top-a0-route1 |
+| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops; all 36 top-level chains shift, 29,816 flops (top 1,562, 1,563, 1,563 and 8 flops) on the routed top | `make check-scan-*`, A0 slice and top-a0-route2 |
 | Clock gating | at least 90% of flops | slice 99.9% | `make check-gating-slice` on the A0 slice |
-| B0 at 1111 ps | every target held, at most 4% of instances touched | slice, first round: -15.5 ps setup after extraction, 0.19% touched (**open**); top not run | slice-b0-round1 |
-| Top timing at 1149 ps | no negative slack | +7.5 ps setup, +10.0 ps hold at global route with the final slice views (**open**, not routed) | top-a0-route2 |
-| Top skew and insertion | 100 ps, 595 ps flat | not measured (**open**) | |
-| Idle power | at most 15% of the workload | 16.5% on an earlier estimate (**open**, not measured on final databases) | top-a0-flow-trial |
-| Top static IR drop, DRC, LVS | 1.4% top share; clean | not run (**open**) | |
+| B0 at 1111 ps | every target held, at most 4% of instances touched | slice, two rounds at a 25 ps margin: -1.9 ps setup after extraction at one endpoint, hold +10.0 ps, 0.7% touched (**open**); top not run | slice-b0-run2 |
+| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | +12.7 ps setup; hold -7.3 ps at five slice scan inputs; 65 pins over the slew limit, worst 0.430 ns (**open**, closing round not finished) | sign-off of top-a0-route2 |
+| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | func: setup -24.0 ps (a scan input of slice 3, timed against the flat mean arrival), hold -1.8 ps, skew 122.6 ps slow and 124.1 ps fast, insertion 548.9 ps (**open**) | `make top-flat-timing` on top-a0-route2 and the A0 slice |
+| Idle power | at most 15% of the workload | 3.1% (2.00 of 65.4 mW) on the global-route top with the extracted A0 slice (**open** on final databases) | `make check-idle-power`, top-a0-route2 at global route |
+| Top static IR drop, DRC, LVS | 1.4% top share; clean | VDD passes, VSS 1.48% (**open**); DRC and LVS pass | sign-off of top-a0-route2 |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
 | Ordering models | no counterexample | both pass; every switched-off path gives one | `make model`, `make model-variants` |
 
@@ -54,11 +57,20 @@ global-route figures come from the pin fix at `2cc752b`.
 - `s2_ahead_half` in the slice is dead logic: the surviving mutant on it was shown by a SAT check of
   `rsc_slice_insert` to change no output, because a late and a beyond-window arrival are flushed alike. It is one
   flop and a compare per slice, left in the frozen A0 netlist.
-- The top's chain 3 holds only the reference domain's flops, as the plan allows, so the three core chains (about
-  1,560 flops each in the top flow trial) set the top's shift time. A lockup latch would let the four chains share
+- The top's chain 3 holds only the reference domain's flops, as the plan allows, so the three core chains (1,562 to
+  1,563 flops each on the routed top) set the top's shift time. A lockup latch would let the four chains share
   the flops evenly.
-- The top was placed and routed around the slice's early views, written from its global route (`make
-  slice-views-early`); their LEF equals the final one, and the top's timing is to be judged with the final views.
+- The flow's wire model reads the long stream nets along the slices 20 to 42% faster than their extraction, so the
+  flow left 65 of them over the slew limit. The closing round repairs them with a 45% margin, which touches about
+  5% of the top's cells; a top built again should carry that margin from placement.
+- The VSS path from the M9 bumps into slice 0 drops 1.48% against the top's 1.4%, and VDD passes. The top's grid
+  over the slices needs more VSS, which means a rebuild from the floorplan.
+- Flat timing finds 122.6 ps of skew across the engine's registers, against 100 ps. The top's tree was balanced
+  for 164.7 ps of insertion inside each slice, the mean of the clock-tree paths in the slice's slow view, while the
+  slice's registers see 219.8 ps on average (run slice-a0-route3), with 33 ps of spread among them.
+- A scan input is timed in the functional mode against the mean clock arrival of the design being timed, so the
+  flat check, whose mean includes the slices' registers, reads 24.0 ps of setup miss on `scan_in[30]` that the
+  top's own sign-off, with the top's registers alone, does not.
 
 ## Using the repository
 
