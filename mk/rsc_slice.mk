@@ -123,7 +123,8 @@ slice-views-early: ## slice LEF and Liberty estimated from the global route, for
 slice-views: slice-abstract ## slice hand-off views: LEF, Liberty, GDS, netlist, SPEF, SDC
 	mkdir -p $(SLICE_VIEWS)
 	cp $(SLICE_A0_RESULTS)/rsc_slice.lef $(SLICE_A0_RESULTS)/rsc_slice_slow.lib $(SLICE_A0_RESULTS)/rsc_slice_typical.lib \
-	  $(SLICE_A0_RESULTS)/rsc_slice_fast.lib $(SLICE_VIEWS)/
+	  $(SLICE_A0_RESULTS)/rsc_slice_fast.lib $(SLICE_A0_RESULTS)/rsc_slice_slow.insertion \
+	  $(SLICE_A0_RESULTS)/rsc_slice_typical.insertion $(SLICE_A0_RESULTS)/rsc_slice_fast.insertion $(SLICE_VIEWS)/
 	cp $(SLICE_A0_RESULTS)/6_final.gds $(SLICE_VIEWS)/rsc_slice.gds
 	cp $(SLICE_A0_RESULTS)/6_final.v $(SLICE_VIEWS)/rsc_slice.v
 	cp $(SLICE_A0_RESULTS)/6_final.spef $(SLICE_VIEWS)/rsc_slice.spef

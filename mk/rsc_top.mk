@@ -33,7 +33,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: top-image top-bumps top-ir top-flat-timing top-flat-timing-bad top-step top-run
 
 top-check-views:
-	@for view in $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST); do \
+	@for view in $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(basename $(SLICE_LIB_SLOW)).insertion; do \
 	  test -f $$view || { echo "missing slice view $$view (run make slice-views first, or set TOP_SLICE_VIEWS)"; exit 1; }; \
 	done
 

@@ -17,26 +17,29 @@ proc balance::pin_arrival {pin_name corner} {
   error "no clock arrival at $pin_name for corner $corner"
 }
 
-# A block view's insertion delay in seconds: the mean of its rising min and max clock tree paths
-proc balance::view_insertion {liberty} {
-  set file [open $liberty]
-  set text [read $file]
+# A block's insertion delay in seconds: the mean clock arrival of its registers, from the file that the block's views
+# state it in (one number in ps after comment lines)
+proc balance::block_insertion {path} {
+  if {![file exists $path]} {
+    error "balance: no insertion file $path"
+  }
+  set file [open $path]
+  set lines [split [read $file] "\n"]
   close $file
-  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
-    error "no time unit in $liberty"
-  }
-  set scale [expr {$unit eq "ps" ? 1e-12 : 1e-9}]
   set values {}
-  foreach side {min max} {
-    set pattern [format {timing_type\s*:\s*%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $side]
-    if {![regexp $pattern $text -> value]} {
-      error "no ${side}_clock_tree_path in $liberty"
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {![string is double -strict $line] || $line <= 0} {
+      error "balance: unreadable line '$line' in $path"
     }
-    lappend values $value
+    lappend values $line
   }
-  set insertion [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * $scale}]
-  puts [format "balance: %s gives an insertion delay of %.1f ps" [file tail $liberty] [expr {$insertion * 1e12}]]
-  return $insertion
+  if {[llength $values] != 1} {
+    error "balance: expected one value in $path, got [llength $values]"
+  }
+  puts [format "balance: %s gives an insertion delay of %.1f ps" [file tail $path] [lindex $values 0]]
+  return [expr {[lindex $values 0] * 1e-12}]
 }
 
 # Put a buffer between a net and some of its load pins, at the pins' centre
@@ -196,8 +199,9 @@ proc balance::blocks {clock master block_latency band_buffers {corner slow} {tol
   set db [ord::get_db]
   for {set round 0} {$round < 20} {incr round} {
     set early {}
-    foreach iterm $pins offset $offsets index [lsearch -all $pins *] {
-      if {$offset < -$tolerance} {
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+      set iterm [lindex $pins $index]
+      if {[lindex $offsets $index] < -$tolerance} {
         set inst [balance::insert_before [list $iterm] [lindex $masters 0] balance_pin_${round}_[[$iterm getInst] getId]]
         lappend early $index $inst
         incr added

@@ -4,7 +4,8 @@ source /opt/signoff/sdc.tcl
 source $::env(PROJECT_ROOT)/flow/lib/clock_balance.tcl
 
 # Balance the plain registers against the gated ones, then the slices' registers against the top's
-# The slices' pins must lead the top's registers by the slice's own insertion delay, which its slow view states.
+# The slices' pins must lead the top's registers by the slice's own insertion delay: the mean clock arrival of its
+# registers, which its views state beside the slow Liberty view.
 set ::clock_tree_built 1
 set_wire_rc -clock -layer M5
 set roots {}
@@ -16,7 +17,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set plain [lsearch -all -inline $roots *_plain]
 set gated [lsearch -all -inline -not $roots *_plain]
 balance::plain_roots clk $plain $gated
-set slice_latency [balance::view_insertion $::env(SLICE_LIB_SLOW)]
+set slice_latency [balance::block_insertion [file rootname $::env(SLICE_LIB_SLOW)].insertion]
 balance::blocks clk rsc_slice $slice_latency $roots
 
 # Reread the constraints against the built tree
