@@ -53,6 +53,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins_exclude.tcl
 export HOLD_SLACK_MARGIN = 10
+# The wire model read the long stream nets along the slices 20 to 42% faster than their extraction (run
+# top-a0-route2), which left 65 pins over the slew limit, so repair_design keeps a 45% slew margin from placement on.
+export SLEW_MARGIN = 45
 export SETUP_SLACK_MARGIN = 10
 
 # Clock tree
