@@ -87,10 +87,14 @@ slice-b0: ## slice B0: two timing rounds on the frozen A0 slice, then fill, extr
 	cp -r $(ECO_SLICE_WORK)/logs $(ECO_SLICE_WORK)/reports $(ECO_SLICE_ROUND1)/
 	$(MAKE) --no-print-directory slice-b0-round2
 
-# The second round's hold repair keeps off paths within the setup margin, since in the first one it took
-# 15 ps of setup (run slice-b0-run2).
+# The second round starts from an extraction, yet it still judges the nets that it changes on estimates: at a
+# 25 ps margin it read +25.5 ps before routing and -1.9 ps after extraction (run slice-b0-run2), so it works to a
+# 40 ps margin. Its hold repair keeps off paths within that margin, since in the first round hold repair took 15 ps
+# of setup (run slice-b0-run2).
+ECO_ROUND2_MARGIN_PS := 40
 slice-b0-round2: ECO_SLICE_START = $(ECO_SLICE_ROUND1)
-slice-b0-round2: ECO_HOLD_SETUP_MARGIN_PS = $(ECO_SETUP_MARGIN_PS)
+slice-b0-round2: ECO_SETUP_MARGIN_PS = $(ECO_ROUND2_MARGIN_PS)
+slice-b0-round2: ECO_HOLD_SETUP_MARGIN_PS = $(ECO_ROUND2_MARGIN_PS)
 slice-b0-round2: ## slice B0: the second timing round, from the first one's extraction
 	@test -f $(ECO_SLICE_ROUND1)/6_final.spef || { echo "eco: no first B0 round in $(ECO_SLICE_ROUND1)"; exit 1; }
 	$(ECO_SLICE_ORFS) run RUN_SCRIPT=$(ECO_ROUND) RUN_LOG_NAME_STEM=5_eco2
