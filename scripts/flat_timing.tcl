@@ -20,6 +20,9 @@ set slice_dir [setting FLAT_SLICE build/signoff/rsc_slice]
 set mode [setting FLAT_MODE func]
 set skew_limit [setting FLAT_SKEW_LIMIT 100.0]
 set insertion_limit [setting FLAT_INSERTION_LIMIT 595.0]
+# The plan's budgets within the insertion, reported and not judged: 290 ps to the slice pins, 270 ps inside a slice
+set top_budget [setting FLAT_TOP_BUDGET 290.0]
+set slice_budget [setting FLAT_SLICE_BUDGET 270.0]
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 
 # Corners as {name Liberty-corner parasitics-file-stem}
@@ -134,7 +137,33 @@ if {$hold < 0} {
   lappend failures [format "hold slack %.1f ps" $hold]
 }
 
+# Latest rising arrival of the core clock over some pins at one corner, in seconds
+proc latest_arrival {pins corner} {
+  set latest ""
+  foreach pin $pins {
+    foreach {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+      if {[lindex $key 0] ne "clk" || [lindex $key 1] ne $corner} continue
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  if {$latest eq ""} {
+    fail "no clock arrival at [llength $pins] pins for corner $corner"
+  }
+  return $latest
+}
+
 # Measure skew and insertion at every register on the core clock, slices included
+set slice_registers [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  set pin_name [get_full_name $pin]
+  foreach slice $slices {
+    if {[string first $slice/ $pin_name] == 0} {
+      dict lappend slice_registers $slice $pin
+    }
+  }
+}
 foreach corner $corners {
   set name [lindex $corner 0]
   set latest -1.0
@@ -155,6 +184,17 @@ foreach corner $corners {
   set insertion [expr {$latest * 1e12}]
   set skew [expr {($latest - $earliest) * 1e12}]
   puts [format "flat: %s %s %d registers, insertion %.1f ps, skew %.1f ps" $mode $name $count $insertion $skew]
+
+  # The plan's shares of the insertion: up to the slice pins (top) and from a pin to its slice's latest register
+  foreach slice $slices {
+    set pin_arrival [latest_arrival [get_pins $slice/clk] $name]
+    if {![dict exists $slice_registers $slice]} {
+      fail "no register found inside $slice"
+    }
+    set inside [expr {[latest_arrival [dict get $slice_registers $slice] $name] - $pin_arrival}]
+    puts [format "flat: %s %s %s pin %.1f ps (top budget %.1f), latest register %.1f ps behind it (slice budget %.1f)" \
+      $mode $name $slice [expr {$pin_arrival * 1e12}] $top_budget [expr {$inside * 1e12}] $slice_budget]
+  }
   if {$insertion > $insertion_limit} {
     lappend failures [format "%s insertion %.1f ps over %.1f" $name $insertion $insertion_limit]
   }
