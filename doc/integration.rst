@@ -119,14 +119,15 @@ from a ``BUFx2`` and load ``in_ready`` with 2 fF and the ``out_`` outputs with 6
      - west
      -
 
-The engine is 566.0 x 189.0 um and routes its signals on M1 to M7. M8 and M9 over it carry its power grid, so
+The engine is 670.8 x 223.8 um and routes its signals on M1 to M7. M8 and M9 over it carry its power grid, so
 route no chip signal across it.
 
 Power
 -----
 
-The engine has one supply pair, ``VDD`` and ``VSS``. Its grid runs M8 straps (1.6 um at a 10.8 um pitch) and M9
-straps (1.6 um at a 10.0 um pitch). Connect micro-bumps at sites 40 um apart on M9 for each rail.
+The engine has one supply pair, ``VDD`` and ``VSS``. Its grid runs M8 straps (1.6 um at a 5.4 um pitch for each
+rail) and M9 straps (1.9 um at an 8.0 um pitch for each rail). Connect micro-bumps at sites 40 um apart on M9 for
+each rail.
 
 The specification allows 2% static IR drop per rail, counted from the bump sites and assuming 2 mW per memory. It is
 shared between the levels: 1.4% in the top from the bumps to the slice pins, and 0.6% in each slice from its M6

@@ -381,7 +381,8 @@ every corner.
 The top tree starts with a trunk buffer placed by script at the die centre, which falls in the channel between
 ``u_slice1`` and ``u_slice2``. A branch buffer sits 2 um north of each slice's clock pin, and one branch feeds
 each band. Trees are built under the band branches, under every gated clock and under ``ref_clk``. The band
-registers must come within 100 ps of the slice registers, so their trees are balanced to the slice's latency. The
+registers must come within 100 ps of the slice registers, so their trees are balanced to the slice's latency: the
+mean clock arrival of the slice's registers behind its pin, which the slice's views state at each corner. The
 memories are clocked from the register tree with the flops around them, not from a separate macro tree.
 
 The memories' 50 ps input hold (55 ps derated) at FF against the launch of a scan flop costs about 1,300 hold
@@ -453,8 +454,9 @@ counted at 2 mW.
      - the bump sites to the slice pins
      - 36 x 2 mW, 114 mA before cell power
 
-The top's grid runs M5 and M6 straps matched to the slices, M7 at a 10.8 um pitch over the slices, M8 at 10.8 um
-and M9 at 10.0 um, both 1.6 um wide. Micro-bump sites for each rail are 40 um apart on M9.
+The top's grid runs M5 and M6 straps matched to the slices, M7 straps 0.544 um wide at a 5.4 um pitch, M8 straps
+1.6 um wide at 5.4 um and M9 straps 1.9 um wide at 8.0 um, each pitch for one rail. Micro-bump sites for each rail
+are 40 um apart on M9. At a 10.0 um M9 pitch, the VSS drop into slice 0 read 1.48% (run top-a0-route2).
 
 Timing and Vt
 -------------
