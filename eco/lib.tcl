@@ -293,3 +293,38 @@ proc eco::pin_centre {bterm} {
   }
   error "eco: port [$bterm getName] is not placed"
 }
+
+# Move the load pins that extraction puts over the slew limit onto a buffer of their own, at their centre
+# Only nets with at least min_loads such pins are split, since a single slow load sits at the end of a long wire
+# that a buffer beside it would not shorten.
+proc eco::split_slow_loads {master min_loads} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set by_net {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "input"} continue
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set split 0
+  dict for {net_name pins} $by_net {
+    if {[llength $pins] < $min_loads} continue
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set iterm [$block findITerm [get_full_name $pin]]
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    set name eco_split_$split
+    insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+    puts "eco: [llength $pins] slow loads of $net_name moved onto $name"
+    incr split
+  }
+  return $split
+}

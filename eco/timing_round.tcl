@@ -36,7 +36,16 @@ if {[env_var_exists_and_non_empty ECO_PORT_BUFFERS]} {
   eco::buffer_outputs $::env(ECO_PORT_BUFFERS) BUFx2_ASAP7_75t_R
   log_cmd global_route -end_incremental
 }
-log_cmd estimate_parasitics -global_routing
+# ECO_ESTIMATE=placement estimates the changed nets from placement instead: on the routed slice of run
+# slice-a0-route4, repair_design stopped with RSZ-0074 on a net whose global route reached one of its five pins.
+set estimate global_routing
+if {[env_var_exists_and_non_empty ECO_ESTIMATE]} {
+  set estimate $::env(ECO_ESTIMATE)
+}
+if {$estimate ni {global_routing placement}} {
+  error "eco: ECO_ESTIMATE must be global_routing or placement, not $estimate"
+}
+log_cmd estimate_parasitics -$estimate
 foreach corner [sta::scenes] {
   log_cmd read_spef -corner $corner $::env(ECO_START_SPEF)
 }
@@ -105,6 +114,16 @@ if {[eco::electrical_violations]} {
   unset_dont_touch $gate_nets
   eco::report_timing design_repaired
   report_check_types -max_slew -violators
+
+  # Split the nets whose loads are still too slow
+  # repair_design left 30 loads of one net of 73 loads up to 14 ps over the limit on the routed slice of run
+  # slice-a0-route4.
+  if {[env_var_exists_and_non_empty ECO_SPLIT_MIN_LOADS] && [sta::max_slew_violation_count]} {
+    if {[eco::split_slow_loads BUFx8_ASAP7_75t_R $::env(ECO_SPLIT_MIN_LOADS)]} {
+      eco::report_timing loads_split
+      report_check_types -max_slew -violators
+    }
+  }
 
   # Win back the setup that the new buffers cost
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \

@@ -64,7 +64,11 @@ slice-final: ## slice fill, extraction, reports and GDS, from the route
 # Closing round
 # The routed slice is closed at 1149 ps by a scripted timing round on its final database, which also
 # buffers the scan_out ports that the stitch tied straight to flops. Its result, flow variant a0, is the
-# frozen A0 database from which the views and the B0 round start.
+# frozen A0 database from which the views and the B0 round start. The round estimates the nets that it changes from
+# placement, since repair_design, which mends the extracted slew misses, stopped on a partial global route
+# (RSZ-0074, run slice-a0-route4). Extraction put 49 loads of two nets of 58 and 73 loads up to 16 ps over the slew
+# limit; repair_design, even at a 20% slew margin, left 30 of them, so the round moves the slow loads of each net
+# with at least four onto a buffer of their own.
 SLICE_A0_RESULTS = $(SLICE_BUILD)/results/asap7/rsc_slice/a0
 SLICE_CLOSE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SLICE_CONFIG) \
@@ -77,7 +81,7 @@ SLICE_CLOSE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_SDC=$(CURDIR)/constraints/rsc_slice.sdc \
   ECO_PERIOD_PS=1149 ECO_TOUCH_LIMIT_PCT=4 ECO_SLVT_LIMIT_PCT=20 \
   ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=8 ECO_DISPLACEMENT_UM=5 \
-  ECO_PORT_BUFFERS="scan_out*"
+  ECO_PORT_BUFFERS="scan_out*" ECO_ESTIMATE=placement ECO_SLEW_MARGIN_PCT=20 ECO_SPLIT_MIN_LOADS=4
 
 slice-close: ## slice closing round at 1149 ps on the final database, then fill, extraction, reports and GDS
 	rm -rf $(SLICE_A0_RESULTS)
