@@ -328,3 +328,19 @@ proc eco::split_slow_loads {master min_loads} {
   }
   return $split
 }
+
+# Stop if a signal net with a driver and a load has no wire after the route
+proc eco::check_routed {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "eco: [llength $unrouted] nets have no wire after the route: [lrange $unrouted 0 9]"
+  }
+  puts "eco: every signal net with two or more pins has a wire"
+}

@@ -50,6 +50,13 @@ foreach corner [sta::scenes] {
   log_cmd read_spef -corner $corner $::env(ECO_START_SPEF)
 }
 
+# With placement estimates, no net that the repair makes gets a global route of its own, so the incremental global
+# route starts before the repair and takes in every net that it changes (run slice-a0-route4 left four new nets
+# unrouted when it started later).
+if {$estimate eq "placement"} {
+  log_cmd global_route -start_incremental
+}
+
 # Time the frozen tree at the round's period in functional mode
 # scan_en is held at 0, as in sign-off's functional mode, so that the repair spends no cells on scan
 # enable paths, which are only timed in shift mode at 100 MHz.
@@ -147,7 +154,9 @@ eco::check_limits $changed $frozen_cells $touch_limit $slvt_limit
 # Legalize the new and resized cells only
 # Every other cell is locked, so no cell of the frozen placement is pushed aside.
 set locked [eco::lock_unchanged $before]
-log_cmd global_route -start_incremental
+if {$estimate ne "placement"} {
+  log_cmd global_route -start_incremental
+}
 log_cmd detailed_placement -max_displacement $::env(ECO_DISPLACEMENT_UM)
 eco::unlock $locked
 check_placement -verbose
@@ -162,6 +171,7 @@ puts "eco: [llength $nets] nets rerouted"
 eco::destroy_wires $nets
 log_cmd global_route -end_incremental
 eco::route $reports/eco_drc.rpt
+eco::check_routed
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
