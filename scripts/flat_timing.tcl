@@ -187,7 +187,14 @@ foreach corner $corners {
 
   # The plan's shares of the insertion: up to the slice pins (top) and from a pin to its slice's latest register
   foreach slice $slices {
-    set pin_arrival [latest_arrival [get_pins $slice/clk] $name]
+    # The slice's clk pin is hierarchical in the flat netlist, so its arrival is read at the leaf pins on its net
+    set leaves {}
+    foreach pin [get_pins -of_objects [get_nets $slice/clk]] {
+      if {[llength [$pin vertices]] && [get_property $pin direction] eq "input"} {
+        lappend leaves $pin
+      }
+    }
+    set pin_arrival [latest_arrival $leaves $name]
     if {![dict exists $slice_registers $slice]} {
       fail "no register found inside $slice"
     }
