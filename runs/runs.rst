@@ -96,6 +96,28 @@ table.
      - 47,402
      - not recorded
      - Slice B0 run 2
+   * - slice-a0-route4
+     - rsc_slice
+     - final, extracted, closing round (A0 database), signed off
+     - +6.1
+     - 0
+     - +8.1
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 46,878
+     - 53.7%
+     - Slice A0 route 4
+   * - top-a0-route3
+     - rsc_top
+     - final, extracted (early slice views for placement, tree and route; final views for the finish)
+     - +18.4 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - 18,688 (global route)
+     - not recorded
+     - Top A0 route 3
    * - top-a0-route1
      - rsc_top
      - detailed route, stopped (early slice views)

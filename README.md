@@ -9,18 +9,21 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 
 ![Routed slice](runs/slice-a0-routed.png)
 
-**State: not signed off.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml` gives SIGNOFF PASS
-rsc_slice-a0 on the closed A0 slice of run slice-a0-route3. The top was routed to GDS around the final slice views
-(run top-a0-route2). Its whole sign-off run passed DRC, LVS, gate-level simulation, equivalence and the mutants,
-and left three misses: 65 long stream nets over the slew limit, five slice scan inputs short of hold by up to
-7.3 ps, and a VSS drop of 1.48% against the top's 1.4%. The top's closing round (`make top-close`), which repairs
-the first two, was started and had not finished, so the top has no closed A0 database and B0 of the top has not
-been run. Flat timing through the hierarchy misses setup by 24.0 ps and skew by 22.6 ps. Every figure below names
-its run; the runs are described in `runs/`, and every open item stands in `signoff/pending` with its figure. RTL
-freeze is declared at commit `9e31417` (later RTL changes need a reason from a report, a review or a failing test,
-named in the commit). The slice figures come from the RTL, bench and flows as committed up to `0312b67`, the top's
-route and sign-off figures from `c8cea25` (its crossings and constrained checks from the SDC of `4a7b7be`), and the
-B0 slice figures from `6bb888b`.
+**State: not signed off.** The machine was replaced, and both levels were built again from RTL. The slice is
+signed off at A0: `signoff run signoff/rsc_slice.toml --record` gives SIGNOFF PASS rsc_slice-a0 on the closed A0
+slice of run slice-a0-route4 (setup +6.1 ps, hold +8.1 ps). The top was rebuilt with a clock balance against the
+slice registers' mean arrival, a 45% slew margin from placement and M9 at an 8 um pitch (run top-a0-route3), and
+routed clean. Its timing, layout and structure checks pass but for one pin 7 ps over the slew limit; setup is
++18.4 ps and hold +2.1 ps. Its drop with the slices' power, DRC, LVS and the function checks have not been run on
+this top, nor its closing round, so the top has no frozen A0 database and B0 of the top has not been run. Flat
+timing misses skew (139.9 ps slow, 107.2 ps fast): the balance now puts the top's registers about 40 ps after the
+slices'. B0 of the slice was run twice on the earlier A0 slice (run slice-b0-run2, -1.9 ps) and not on this one.
+Every figure below names its run; the runs are described in `runs/`, and every open item stands in
+`signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
+from a report, a review or a failing test, named in the commit). The slice figures come from the flows as
+committed at `ec3cbac` with the route check of this README's commit, the top's from `d825403` (grid, balance and
+slew margin of `5bc8ba6` and `453da86`), the flat figures from the flat script of this README's commit, and the B0
+slice figures from `6bb888b`.
 
 ## Targets and results
 
@@ -32,20 +35,20 @@ B0 slice figures from `6bb888b`.
 | Bench | every run passes | 12 of 12 runs pass, also at gate level from four starts | rsc_slice-a0 sign-off |
 | Coverage | 90% of lines and branches | passes | rsc_slice-a0 sign-off |
 | Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and its control draw pass; slice passes | top-function-4, rsc_slice-a0 sign-off |
-| Slice size | planned 22,000 cells (corrected to 46,000) | 46,050 cells synthesized, 47,307 placed and routed | rsc_slice-a0 sign-off |
-| Slice setup at 1149 ps, SS | no negative slack | +5.6 ps, extracted | rsc_slice-a0 sign-off |
-| Slice hold, FF | no negative slack | +8.1 ps, extracted | rsc_slice-a0 sign-off |
-| Slice DRC, LVS, IR drop | clean; 0.6% drop in the slice | pass | rsc_slice-a0 sign-off |
-| Slice utilization | 52% | 51.9% placed, 53.4% routed | slice-a0-route3 |
-| Slice clock insertion | 270 ps budget inside the slice | 219.8 ps mean, 33 ps spread (slow, extracted) | slice-a0-route3 |
-| SLVT share | at most 32% per level, 20% planned at A0 | slice 12.6% | `make check-vt-slice` on the A0 slice |
-| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops; all 36 top-level chains shift, 29,816 flops (top 1,562, 1,563, 1,563 and 8 flops) on the routed top | `make check-scan-*`, A0 slice and top-a0-route2 |
-| Clock gating | at least 90% of flops | slice 99.9% | `make check-gating-slice` on the A0 slice |
+| Slice size | planned 22,000 cells (corrected to 46,000) | 45,203 cells synthesized, 46,878 placed and routed | rsc_slice-a0 sign-off (slice-a0-route4) |
+| Slice setup at 1149 ps, SS | no negative slack | +6.1 ps, extracted | rsc_slice-a0 sign-off (slice-a0-route4) |
+| Slice hold, FF | no negative slack | +8.1 ps, extracted | rsc_slice-a0 sign-off (slice-a0-route4) |
+| Slice DRC, LVS, IR drop | clean; 0.6% drop in the slice | pass | rsc_slice-a0 sign-off (slice-a0-route4) |
+| Slice utilization | 52% | 52.2% placed, 53.7% routed | slice-a0-route4 |
+| Slice clock insertion | 270 ps budget inside the slice | 214.3 ps mean, 34 ps spread (slow, late, extracted); 218.2 ps to the latest register in flat timing | slice-a0-route4, top-a0-route3 |
+| SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% (flow report); top 0.0% | slice-a0-route4; top-a0-route3 global route |
+| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops; all 36 top-level chains shift, 29,816 flops (top 1,562, 1,563, 1,563 and 8 flops) on the routed top | `make check-scan-*` on slice-a0-route3 and top-a0-route2; not run on the rebuilt levels |
+| Clock gating | at least 90% of flops | slice 99.9% | `make check-gating-slice` on slice-a0-route3; not run on slice-a0-route4 |
 | B0 at 1111 ps | every target held, at most 4% of instances touched | slice, two rounds at a 25 ps margin: -1.9 ps setup after extraction at one endpoint, hold +10.0 ps, 0.7% touched (**open**); top not run | slice-b0-run2 |
-| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | +12.7 ps setup; hold -7.3 ps at five slice scan inputs; 65 pins over the slew limit, worst 0.430 ns (**open**, closing round not finished) | sign-off of top-a0-route2 |
-| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | func: setup -24.0 ps (a scan input of slice 3, timed against the flat mean arrival), hold -1.8 ps, skew 122.6 ps slow and 124.1 ps fast, insertion 548.9 ps (**open**) | `make top-flat-timing` on top-a0-route2 and the A0 slice |
+| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | +18.4 ps setup, +2.1 ps hold; 1 pin over the slew limit, 0.327 ns (**open**, closing round not run) | sign-off checks of top-a0-route3 |
+| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | func: setup -12.6 ps (a scan input of slice 3, timed against the flat mean arrival), hold +2.1 ps, skew 139.9 ps slow and 107.2 ps fast, insertion 594.8 ps; slice pins 316 to 340 ps against the plan's 290 ps (**open**) | `make top-flat-timing` on top-a0-route3 and slice-a0-route4 |
 | Idle power | at most 15% of the workload | 3.1% (2.00 of 65.4 mW) on the global-route top with the extracted A0 slice (**open** on final databases) | `make check-idle-power`, top-a0-route2 at global route |
-| Top static IR drop, DRC, LVS | 1.4% top share; clean | VDD passes, VSS 1.48% (**open**); DRC and LVS pass | sign-off of top-a0-route2 |
+| Top static IR drop, DRC, LVS | 1.4% top share; clean | route 2: VSS 1.48% (**open**), DRC and LVS pass; route 3 (M9 at 8 um): not read with the slices' power, DRC and LVS not run | sign-off of top-a0-route2; top-a0-route3 |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
 | Ordering models | no counterexample | both pass; every switched-off path gives one | `make model`, `make model-variants` |
 
@@ -65,11 +68,15 @@ B0 slice figures from `6bb888b`.
   5% of the top's cells; a top built again should carry that margin from placement.
 - The VSS path from the M9 bumps into slice 0 drops 1.48% against the top's 1.4%, and VDD passes. The top's grid
   over the slices needs more VSS, which means a rebuild from the floorplan.
-- Flat timing finds 122.6 ps of skew across the engine's registers, against 100 ps. The top's tree was balanced
-  for 164.7 ps of insertion inside each slice, the mean of the clock-tree paths in the slice's slow view, while the
-  slice's registers see 219.8 ps on average (run slice-a0-route3), with 33 ps of spread among them.
+- Flat timing finds 139.9 ps of skew on the rebuilt top (run top-a0-route3), against 122.6 ps on route 2. Route 2
+  balanced the top's registers to the mean of the slice view's clock-tree paths (164.7 ps), which left them early;
+  route 3 balances to the slice registers' mean arrival from the early views (193.2 ps, 178.5 ps in the final
+  views) on placement estimates of the top's tree, which left them about 40 ps late. The trunk reaches the slice
+  pins 316 to 340 ps after `clk`, over the plan's 290 ps, and a faster trunk would shorten what the bands must match.
+- The slice's closing round needed two mends on the rebuilt slice: placement estimates where a global route was
+  partial (RSZ-0074), and a split of slow loads that repair_design left over the slew limit.
 - A scan input is timed in the functional mode against the mean clock arrival of the design being timed, so the
-  flat check, whose mean includes the slices' registers, reads 24.0 ps of setup miss on `scan_in[30]` that the
+  flat check, whose mean includes the slices' registers, reads a setup miss on a scan input (24.0 ps on `scan_in[30]` in route 2, 12.6 ps on `scan_in[31]` in route 3) that the
   top's own sign-off, with the top's registers alone, does not.
 
 ## Using the repository
