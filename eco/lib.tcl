@@ -298,8 +298,8 @@ proc eco::pin_centre {bterm} {
 # Only nets with at least min_loads such pins are split, since a single slow load sits at the end of a long wire
 # that a buffer beside it would not shorten.
 proc eco::split_slow_loads {master min_loads} {
-  set db [ord::get_db]
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   sta::with_output_to_variable text { report_check_types -max_slew -violators }
   set by_net {}
   foreach line [split $text "\n"] {
@@ -319,7 +319,6 @@ proc eco::split_slow_loads {master min_loads} {
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
     }
-    set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
     set name eco_split_$split
     insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
