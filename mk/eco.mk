@@ -17,6 +17,10 @@ ECO_ARGS = ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_
 # Slice
 # The frozen A0 slice is read from the slice flow's results; the round runs in a build folder of its
 # own, and the final files are copied to eco/b0 for sign-off.
+# Its rounds estimate the nets that they change from placement, with the slew margin and load split of the
+# slice's closing round, since repair_design stopped on a partial global route there (RSZ-0074, run
+# slice-a0-route4). Setup is repaired by sizing and Vt alone, since rebuffering stopped there too on the slice
+# of that run (RSZ-0074).
 ECO_SLICE_FROZEN ?= $(SLICE_A0_RESULTS)
 ECO_SLICE_WORK ?= $(BUILD)/rsc_slice/eco
 ECO_SLICE_RESULTS = $(ECO_SLICE_WORK)/results/asap7/rsc_slice/b0
@@ -33,6 +37,7 @@ ECO_SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_SDC=$(CURDIR)/constraints/rsc_slice.sdc \
   ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 \
   ECO_HOLD_SETUP_MARGIN_PS=$(ECO_HOLD_SETUP_MARGIN_PS) \
+  ECO_ESTIMATE=placement ECO_SLEW_MARGIN_PCT=20 ECO_SPLIT_MIN_LOADS=4 ECO_SKIP_BUFFERING=1 \
   $(ECO_ARGS)
 
 # Top
