@@ -36,6 +36,34 @@ if {[env_var_exists_and_non_empty ECO_PORT_BUFFERS]} {
   eco::buffer_outputs $::env(ECO_PORT_BUFFERS) BUFx2_ASAP7_75t_R
   log_cmd global_route -end_incremental
 }
+# Balance the clock windows on the extracted tree
+# ECO_CLOCK_WINDOW gives the corner and the window of a slice's sinks behind its clk pin; see eco/clock_window.tcl.
+# The step edits the tree before any estimate, since nets changed after one leave the estimator inconsistent
+# (EST-0104 in repair_design), so it times the tree on the extraction alone. Its nets are routed globally at once.
+set clock_window_nets {}
+if {[env_var_exists_and_non_empty ECO_CLOCK_WINDOW]} {
+  lassign $::env(ECO_CLOCK_WINDOW) window_corner window_low window_high
+  source [file join [file dirname [info script]] clock_window.tcl]
+  foreach corner [sta::scenes] {
+    log_cmd read_spef -corner $corner $::env(ECO_START_SPEF)
+  }
+  set ::CLOCK_PERIOD_PS $period
+  set ::SIGNOFF_MODE func
+  set ::clock_tree_built 1
+  source $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_(north|south)} [$inst getName]]} {
+      lappend roots [$inst getName]
+    }
+  }
+  set roots [lsort $roots]
+  log_cmd global_route -start_incremental
+  set clock_window_nets [eco_clock::balance $roots rsc_slice $window_corner $window_low $window_high 6.0]
+  log_cmd global_route -end_incremental
+}
+
 # ECO_ESTIMATE=placement estimates the changed nets from placement instead: on the routed slice of run
 # slice-a0-route4, repair_design stopped with RSZ-0074 on a net whose global route reached one of its five pins.
 set estimate global_routing
@@ -65,6 +93,13 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+if {[llength $clock_window_nets]} {
+  eco_clock::update
+  eco_clock::report $roots [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rsc_slice"} continue
+    $inst findITerm clk
+  }] $window_corner $window_low $window_high annotated
+}
 
 # Record the starting point
 set frozen_cells [eco::placed_cells]
@@ -81,8 +116,14 @@ puts "eco: [llength $clock_cells] clock tree cells and their nets set dont_touch
 # Repair setup by sizing, Vt and buffers
 # Pin swaps and gate clones would change connections, and buffer removal would take cells of the
 # frozen netlist out, so those moves are left out of every round.
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# ECO_SKIP_BUFFERING=1 leaves sizing and Vt alone: on the closed A0 slice of run slice-a0-route4, the B0 round's
+# rebuffering stopped with RSZ-0074 on a net whose global route, rebuilt from the routed database, reached one of its
+# six pins, with placement estimates too.
+set setup_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+if {[env_var_exists_and_non_empty ECO_SKIP_BUFFERING] && $::env(ECO_SKIP_BUFFERING)} {
+  lappend setup_options -skip_buffering
+}
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) {*}$setup_options -verbose
 eco::report_timing setup_repaired
 
 # Time the flow's own mode
@@ -133,8 +174,7 @@ if {[eco::electrical_violations]} {
   }
 
   # Win back the setup that the new buffers cost
-  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) {*}$setup_options -verbose
   eco::report_timing design_setup_repaired
 }
 
@@ -167,6 +207,13 @@ eco::check_limits $changed $frozen_cells $touch_limit $slvt_limit
 
 # Reroute the nets of the cells that were added, moved or changed footprint
 set nets [eco::nets_to_reroute $before]
+# The clock window step also took buffers out, whose input nets gained their loads
+foreach name $clock_window_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net ni $nets} {
+    lappend nets $net
+  }
+}
 puts "eco: [llength $nets] nets rerouted"
 eco::destroy_wires $nets
 log_cmd global_route -end_incremental

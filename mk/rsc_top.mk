@@ -70,6 +70,11 @@ top-final: top-check-views ## Top: fill, extraction, reports and merged GDS from
 # flow had judged on estimates (run top-a0-route2). The repair's wire model read those nets up to 42% faster than
 # extraction, hence the slew margin. Its result, flow variant a0, is the frozen A0 top. The touch limit is the
 # round's own, since the 4% of the specification binds B0 only.
+# The round first aligns the clock windows on the extracted tree (eco/clock_window.tcl). Flat timing of top-a0-route3
+# with slice-a0-route4 put a slice's sinks 134 to 139 ps behind its clk pin at the earliest (memory clocks) and 213 to
+# 218 ps at the latest, slow and late, and the top's registers up to 40 ps after the slices', for 139.9 ps of skew.
+# As on the slice, repair_design stopped on a partial global route (RSZ-0074) with global-route estimates, so the round
+# estimates the nets that it changes from placement and repairs setup by sizing and Vt alone.
 TOP_A0_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/a0
 TOP_CLOSE_ORFS = $(TOP_ORFS) \
   FLOW_VARIANT=a0 \
@@ -77,7 +82,8 @@ TOP_CLOSE_ORFS = $(TOP_ORFS) \
   ECO_START_SPEF=$(TOP_RESULTS)/6_final.spef \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
   ECO_PERIOD_PS=1149 ECO_TOUCH_LIMIT_PCT=8 ECO_SLVT_LIMIT_PCT=20 \
-  ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=45 ECO_SPLIT_MIN_LOADS=4
+  ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=45 ECO_SPLIT_MIN_LOADS=4 \
+  ECO_CLOCK_WINDOW="slow 136 216" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1
 
 top-close: top-check-views ## Top: closing round at 1149 ps on the final database, then fill, extraction and GDS
 	rm -rf $(TOP_A0_RESULTS)

@@ -2,16 +2,19 @@
 
 namespace eval balance {}
 
-# Late arrival of the rising clock at a pin at one corner, in seconds
+# Arrival of the rising clock at a pin at one corner, in seconds, midway between early and late
+# The registers' means and the block's insertion delay are midway figures too (clock_arrival::measure). The late
+# arrival used before read about 5% more, and the top's registers ended up about 15 ps later than the slices'
+# (run top-a0-route3).
 proc balance::pin_arrival {pin_name corner} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL" || $pin eq ""} {
     error "no pin $pin_name"
   }
-  set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-  foreach {key time} $times {
-    if {[lindex $key 1] eq $corner} {
-      return $time
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $times {
+    if {[dict exists $corners $corner]} {
+      return [dict get $corners $corner]
     }
   }
   error "no clock arrival at $pin_name for corner $corner"
@@ -104,6 +107,9 @@ proc balance::mean_below {roots times} {
   set count 0
   foreach root $roots {
     foreach name [balance::subtree_sinks [[[$block findInst $root] findITerm Y] getNet]] {
+      # The database escapes the brackets in a name, the timer's names do not: without this, only the registers
+      # without brackets were counted (run top-a0-route3).
+      set name [string map {\\ ""} $name]
       if {[dict exists $times $name]} {
         set total [expr {$total + [dict get $times $name]}]
         incr count
