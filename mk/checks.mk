@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 CHECKS_BUILD := $(BUILD)/checks
 CHECK_SLICE_RESULTS ?= $(SLICE_A0_RESULTS)
-CHECK_TOP_RESULTS ?= $(BUILD)/rsc_top/results/asap7/rsc_top/base
+CHECK_TOP_RESULTS ?= $(TOP_A0_RESULTS)
 RUN_CHECK := scripts/run_check.sh
 
 # Designs under check (netlists, or databases where a script accepts them)

@@ -42,7 +42,7 @@ ECO_SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Top
 # The top is timed with the B0 slice's views and streamed with its GDS.
-ECO_TOP_FROZEN ?= $(BUILD)/rsc_top/results/asap7/rsc_top/base
+ECO_TOP_FROZEN ?= $(TOP_A0_RESULTS)
 ECO_TOP_WORK ?= $(BUILD)/rsc_top/eco
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/rsc_top/b0
 ECO_TOP_OUT = $(ECO_TOP_WORK)/b0

@@ -2,8 +2,8 @@
 
 [files]
 synth = "build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v"
-odb = "build/rsc_top/results/asap7/rsc_top/base/6_final.odb"
-gds = "build/rsc_top/results/asap7/rsc_top/base/6_final.gds"
+odb = "build/rsc_top/results/asap7/rsc_top/a0/6_final.odb"
+gds = "build/rsc_top/results/asap7/rsc_top/a0/6_final.gds"
 
 # The A0 slice's hand-off views
 [[macro]]

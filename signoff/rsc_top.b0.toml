@@ -29,7 +29,7 @@ sdc = ["constraints/rsc_top.sdc"]
 vars = { CLOCK_PERIOD_PS = "1111" }
 
 [frozen]
-start = "build/rsc_top/results/asap7/rsc_top/base/6_final.odb"
+start = "build/rsc_top/results/asap7/rsc_top/a0/6_final.odb"
 keep = ["logic", "ports", "clock_tree", "pins", "pin_order", "outline"]
 reason = "B0 may only resize, re-Vt and buffer cells of the frozen A0 top"
 
