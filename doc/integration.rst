@@ -127,7 +127,8 @@ Power
 
 The engine has one supply pair, ``VDD`` and ``VSS``. Its grid runs M8 straps (1.6 um at a 5.4 um pitch for each
 rail) and M9 straps (1.9 um at an 8.0 um pitch for each rail). Connect micro-bumps at sites 40 um apart on M9 for
-each rail.
+each rail, both rails in the same columns (x = 20 um + 40 um k) and offset by half a pitch along them: VDD rows at
+y = 20 um + 40 um j, VSS rows at y = 40 um + 40 um j. ``signoff/rsc_top.bumps.toml`` lists the feed points.
 
 The specification allows 2% static IR drop per rail, counted from the bump sites and assuming 2 mW per memory. It is
 shared between the levels: 1.4% in the top from the bumps to the slice pins, and 0.6% in each slice from its M6

@@ -456,7 +456,10 @@ counted at 2 mW.
 
 The top's grid runs M5 and M6 straps matched to the slices, M7 straps 0.544 um wide at a 5.4 um pitch, M8 straps
 1.6 um wide at 5.4 um and M9 straps 1.9 um wide at 8.0 um, each pitch for one rail. Micro-bump sites for each rail
-are 40 um apart on M9. At a 10.0 um M9 pitch, the VSS drop into slice 0 read 1.48% (run top-a0-route2).
+are 40 um apart on M9, both rails in the same columns and offset by half a pitch along the north-south M9 straps. At a
+10.0 um M9 pitch, the VSS drop into slice 0 read 1.48% (run top-a0-route2). At 8.0 um it read 1.427% with the rails
+offset by half a pitch both ways, and 1.065% (VDD 0.948%) with the rails sharing the columns (sign-off ``--only ir``
+runs on top-a0-route3).
 
 Timing and Vt
 -------------
