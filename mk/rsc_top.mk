@@ -29,7 +29,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	NUM_CORES=$(THREADS)
 
-.PHONY: top-check-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-close top-all top-clean
+.PHONY: top-check-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-close top-close-finish top-all top-clean
 .PHONY: top-image top-bumps top-ir top-flat-timing top-flat-timing-bad top-step top-run
 
 top-check-views:
@@ -89,6 +89,11 @@ top-close: top-check-views ## Top: closing round at 1149 ps on the final databas
 	rm -rf $(TOP_A0_RESULTS)
 	mkdir -p $(TOP_A0_RESULTS)
 	$(TOP_CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_round.tcl RUN_LOG_NAME_STEM=5_close
+	$(MAKE) --no-print-directory top-close-finish
+
+# The round's new clock buffers need their supplies connected (eco/connect_supplies.tcl) before the finish.
+top-close-finish: top-check-views ## Top: supplies, fill, extraction and GDS of the closing round's routed database
+	$(TOP_CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/connect_supplies.tcl RUN_LOG_NAME_STEM=5_supplies
 	QT_QPA_PLATFORM=offscreen $(TOP_CLOSE_ORFS) do-finish do-gds
 
 top-all: top-synth ## Top: every stage in order
