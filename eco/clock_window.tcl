@@ -68,14 +68,34 @@ proc eco_clock::driver {iterm} {
   return ""
 }
 
-# Take the balance buffer that drives a pin out of the chain; 0 if no balance buffer drives it
+# Half-perimeter of the cells on a net, in um
+proc eco_clock::span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+# Take the balance or window buffer that drives a pin out of the chain; 0 if none drives it
+# A buffer whose input net is long stays: its loads would move onto that net, whose extraction has no node for them,
+# and the timer then left out most of the net's wire delay to them (slice 3's clock pin read 336.9 ps in the round
+# and 402.2 ps in sign-off, run top-a0-close1).
 proc eco_clock::remove_before {iterm} {
   set buffer [eco_clock::driver $iterm]
-  if {$buffer eq "" || ![string match balance_* [$buffer getName]]} {
+  if {$buffer eq "" || ![regexp {^(balance|eco_clock)_} [$buffer getName]]} {
     return 0
   }
   set output [[$buffer findITerm Y] getNet]
   set input [[$buffer findITerm A] getNet]
+  if {[eco_clock::span $input] > 20.0} {
+    return 0
+  }
   foreach load [$output getITerms] {
     if {[$load getInst] eq $buffer} continue
     $load disconnect
@@ -91,13 +111,20 @@ proc eco_clock::remove_before {iterm} {
 }
 
 # Put a buffer ahead of a pin and give it the master that brings a measure closest to a target
-# measure is a command prefix that returns a value in ps.
-proc eco_clock::add_before {iterm target measure} {
+# measure is a command prefix that returns a value in ps; beside names an instance to place the buffer at instead of
+# the pin, for a pin on a macro's edge.
+proc eco_clock::add_before {iterm target measure {beside ""}} {
   variable added
   variable masters
   set name eco_clock_[incr added]
+  while {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    set name eco_clock_[incr added]
+  }
   set input [$iterm getNet]
   set inst [balance::insert_before [list $iterm] [lindex $masters 0] $name]
+  if {$beside ne ""} {
+    $inst setLocation {*}[$beside getLocation]
+  }
   lappend eco_clock::nets [$input getName] ${name}_net
   set db [ord::get_db]
   set best ""
@@ -155,18 +182,29 @@ proc eco_clock::balance {roots slice_master corner inside_low inside_high tolera
   eco_clock::update
   eco_clock::report $roots $pins $corner $inside_low $inside_high before
 
+  # Take the buffers ahead of a late slice's branch buffer out while they keep every changed net short
+  set earliest [tcl::mathfunc::min {*}[lmap iterm $pins {eco_clock::pin_late $iterm $corner}]]
+  foreach iterm $pins {
+    set branch [eco_clock::driver $iterm]
+    if {$branch eq ""} {
+      error "eco_clock: nothing drives [[$iterm getInst] getName]/clk"
+    }
+    while {[eco_clock::pin_late $iterm $corner] > $earliest + $tolerance} {
+      if {![eco_clock::remove_before [$branch findITerm A]]} break
+      eco_clock::update
+    }
+  }
+
   # Bring every slice pin to the latest one
-  # The buffer goes ahead of the branch buffer that drives the pin, so that the net into the slice stays as
-  # extracted: with a new net there, its estimate read the pin 39 ps later than the same net left unannotated.
+  # The buffer goes straight ahead of the pin, beside the branch buffer, so that both nets that change are short. Put
+  # ahead of slice 3's branch buffer, on a long net, the timer read 17 ps for three buffers that sign-off timed at
+  # about 83 ps (run top-a0-close1).
   set latest [tcl::mathfunc::max {*}[lmap iterm $pins {eco_clock::pin_late $iterm $corner}]]
   foreach iterm $pins {
     set arrival [eco_clock::pin_late $iterm $corner]
     for {set step 0} {$arrival < $latest - $tolerance && $step < 4} {incr step} {
       set branch [eco_clock::driver $iterm]
-      if {$branch eq ""} {
-        error "eco_clock: nothing drives [[$iterm getInst] getName]/clk"
-      }
-      eco_clock::add_before [$branch findITerm A] $latest [list eco_clock::pin_late $iterm $corner]
+      eco_clock::add_before $iterm $latest [list eco_clock::pin_late $iterm $corner] $branch
       set arrival [eco_clock::pin_late $iterm $corner]
     }
   }
