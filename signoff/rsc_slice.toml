@@ -43,6 +43,5 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after synthesis"
 
 [power]
-workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
