@@ -21,3 +21,7 @@ vars = { CLOCK_PERIOD_PS = "1149" }
 name = "shift"
 sdc = ["constraints/rsc_top.sdc"]
 vars = { CLOCK_PERIOD_PS = "1149" }
+
+# The workload runs at the A0 period, the bench's default
+[power]
+workload = "test=workload"

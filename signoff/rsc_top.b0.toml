@@ -37,3 +37,7 @@ reason = "B0 may only resize, re-Vt and buffer cells of the frozen A0 top"
 figure = "eco_touched_pct"
 value = "(cells_added + cells_resized + cells_moved) * 100.0 / placed_cells"
 max = 4.0
+
+# The workload runs at the B0 period: the bench takes its clock from +period_ns, and the first one given counts
+[power]
+workload = "test=workload +period_ns=1.111"

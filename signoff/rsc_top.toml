@@ -57,6 +57,5 @@ names = ["in_data[125]", "in_data[124]", "in_data[123]", "in_data[122]", "in_dat
 reason = "record bits 125:105 are reserved and ignored by the ingress, as the interface specification states"
 
 [power]
-workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
