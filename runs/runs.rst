@@ -118,6 +118,28 @@ table.
      - 18,688 (global route)
      - not recorded
      - Top A0 route 3
+   * - slice-b0-run3
+     - rsc_slice
+     - B0, two rounds (sizing and Vt), final, extracted (1111 ps), signed off
+     - +33.9
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 46,895
+     - not recorded
+     - Slice B0 run 3
+   * - top-a0-close1
+     - rsc_top
+     - closing round on route 3: clock windows, slew and hold, final, extracted
+     - -27.8 (sign-off, one output port path)
+     - -27.8
+     - -4.9 (sign-off, input port paths)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 18,910
+     - not recorded
+     - Top A0 closing round 1
    * - top-a0-route1
      - rsc_top
      - detailed route, stopped (early slice views)

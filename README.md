@@ -9,21 +9,22 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 
 ![Routed slice](runs/slice-a0-routed.png)
 
-**State: not signed off.** The machine was replaced, and both levels were built again from RTL. The slice is
-signed off at A0: `signoff run signoff/rsc_slice.toml --record` gives SIGNOFF PASS rsc_slice-a0 on the closed A0
-slice of run slice-a0-route4 (setup +6.1 ps, hold +8.1 ps). The top was rebuilt with a clock balance against the
-slice registers' mean arrival, a 45% slew margin from placement and M9 at an 8 um pitch (run top-a0-route3), and
-routed clean. Its timing, layout and structure checks pass but for one pin 7 ps over the slew limit; setup is
-+18.4 ps and hold +2.1 ps. Its drop with the slices' power, DRC, LVS and the function checks have not been run on
-this top, nor its closing round, so the top has no frozen A0 database and B0 of the top has not been run. Flat
-timing misses skew (139.9 ps slow, 107.2 ps fast): the balance now puts the top's registers about 40 ps after the
-slices'. B0 of the slice was run twice on the earlier A0 slice (run slice-b0-run2, -1.9 ps) and not on this one.
+**State: not signed off.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml --record` gives
+SIGNOFF PASS rsc_slice-a0 on the closed A0 slice of run slice-a0-route4 (setup +6.1 ps, hold +8.1 ps). Its B0
+rounds (run slice-b0-run3) reach +33.9 ps of setup and +10.0 ps of hold at 1111 ps after extraction; and
+`signoff run signoff/rsc_slice.toml -D variant=b0 --record` gives SIGNOFF PASS rsc_slice-b0 (1.28% of cells touched). The top of run top-a0-route3 was closed by its first closing round (run top-a0-close1), which
+fixed the last slew miss and moved the clock windows. Its whole sign-off run (`signoff run signoff/rsc_top.toml
+--record`) passes every check but slack, with DRC, LVS and a drop of 1.065% clean, and two port paths short:
+-27.8 ps of output setup from slice 3 and -4.9 ps of input hold into slice 0. Flat timing still misses
+skew (146.3 ps slow, 141.5 ps fast) and insertion (619.3 ps): the round's clock step misjudged slice 3's branch
+on a stale extraction, and its reroute moved clock nets that it had not touched. The step has been mended but not
+routed again, so the top has no frozen A0 database and B0 of the top has not been run.
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
-from a report, a review or a failing test, named in the commit). The slice figures come from the flows as
-committed at `ec3cbac` with the route check of this README's commit, the top's from `d825403` (grid, balance and
-slew margin of `5bc8ba6` and `453da86`), the flat figures from the flat script of this README's commit, and the B0
-slice figures from `6bb888b`.
+from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
+committed at `ec3cbac`, the B0 slice figures from `ffa63f4` with the round script of `769bc5c`, the top's from
+`d825403` (route 3) and `769bc5c` with `f9c5a51` (closing round 1), and the flat figures from the flat script of
+this README's commit.
 
 ## Targets and results
 
@@ -41,14 +42,14 @@ slice figures from `6bb888b`.
 | Slice DRC, LVS, IR drop | clean; 0.6% drop in the slice | pass | rsc_slice-a0 sign-off (slice-a0-route4) |
 | Slice utilization | 52% | 52.2% placed, 53.7% routed | slice-a0-route4 |
 | Slice clock insertion | 270 ps budget inside the slice | 214.3 ps mean, 34 ps spread (slow, late, extracted); 218.2 ps to the latest register in flat timing | slice-a0-route4, top-a0-route3 |
-| SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% (flow report); top 0.0% | slice-a0-route4; top-a0-route3 global route |
-| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops; all 36 top-level chains shift, 29,816 flops (top 1,562, 1,563, 1,563 and 8 flops) on the routed top | `make check-scan-*` on slice-a0-route3 and top-a0-route2; not run on the rebuilt levels |
-| Clock gating | at least 90% of flops | slice 99.9% | `make check-gating-slice` on slice-a0-route3; not run on slice-a0-route4 |
-| B0 at 1111 ps | every target held, at most 4% of instances touched | slice, two rounds at a 25 ps margin: -1.9 ps setup after extraction at one endpoint, hold +10.0 ps, 0.7% touched (**open**); top not run | slice-b0-run2 |
-| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | +18.4 ps setup, +2.1 ps hold; 1 pin over the slew limit, 0.327 ns (**open**, closing round not run) | sign-off checks of top-a0-route3 |
-| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | func: setup -12.6 ps (a scan input of slice 3, timed against the flat mean arrival), hold +2.1 ps, skew 139.9 ps slow and 107.2 ps fast, insertion 594.8 ps; slice pins 316 to 340 ps against the plan's 290 ps (**open**) | `make top-flat-timing` on top-a0-route3 and slice-a0-route4 |
+| SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 18,910 | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close1 |
+| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close1 |
+| Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close1 |
+| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched; top not run (**open**) | slice-b0-run3, rsc_slice-b0 sign-off |
+| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | no slew miss; setup and hold pass but for two port paths: -27.8 ps from slice 3's `scan_out[7]` to `scan_out[35]` (output budget, SS) and -4.9 ps from `scan_in[5]` into slice 0 (input hold, FF, 3 endpoints) (**open**) | sign-off of top-a0-close1 |
+| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | func setup +4.4 ps, hold +0.4 ps; shift setup +4,020.2 ps, hold +4.4 ps; skew 146.3 ps slow and 141.5 ps fast, insertion 619.3 ps; slice pins 334 to 407 ps against the plan's 290 ps (**open**) | `make top-flat-timing` on top-a0-close1 and slice-a0-route4 |
 | Idle power | at most 15% of the workload | 3.1% (2.00 of 65.4 mW) on the global-route top with the extracted A0 slice (**open** on final databases) | `make check-idle-power`, top-a0-route2 at global route |
-| Top static IR drop, DRC, LVS | 1.4% top share; clean | route 2: VSS 1.48% (**open**), DRC and LVS pass; route 3 (M9 at 8 um): not read with the slices' power, DRC and LVS not run | sign-off of top-a0-route2; top-a0-route3 |
+| Top static IR drop, DRC, LVS | 1.4% top share; clean | drop 1.065% on VSS (7.46 mV into slice 0) and 0.948% on VDD; DRC and LVS pass | sign-off of top-a0-close1 |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
 | Ordering models | no counterexample | both pass; every switched-off path gives one | `make model`, `make model-variants` |
 
@@ -63,21 +64,33 @@ slice figures from `6bb888b`.
 - The top's chain 3 holds only the reference domain's flops, as the plan allows, so the three core chains (1,562 to
   1,563 flops each on the routed top) set the top's shift time. A lockup latch would let the four chains share
   the flops evenly.
-- The flow's wire model reads the long stream nets along the slices 20 to 42% faster than their extraction, so the
-  flow left 65 of them over the slew limit. The closing round repairs them with a 45% margin, which touches about
-  5% of the top's cells; a top built again should carry that margin from placement.
-- The VSS path from the M9 bumps into slice 0 drops 1.48% against the top's 1.4%, and VDD passes. The top's grid
-  over the slices needs more VSS, which means a rebuild from the floorplan.
-- Flat timing finds 139.9 ps of skew on the rebuilt top (run top-a0-route3), against 122.6 ps on route 2. Route 2
-  balanced the top's registers to the mean of the slice view's clock-tree paths (164.7 ps), which left them early;
-  route 3 balances to the slice registers' mean arrival from the early views (193.2 ps, 178.5 ps in the final
-  views) on placement estimates of the top's tree, which left them about 40 ps late. The trunk reaches the slice
-  pins 316 to 340 ps after `clk`, over the plan's 290 ps, and a faster trunk would shorten what the bands must match.
+- The flow's wire model reads the long stream nets along the slices 20 to 42% faster than their extraction. Route 3
+  carries a 45% slew margin from placement and left one pin over the limit; the closing round, at the same margin
+  on the extraction, found 227 misses and fixed them (133 buffers), so the margin costs cells that extraction may
+  not need.
+- The flat clock misses skew and insertion (146.3 ps slow, 619.3 ps, run top-a0-close1). Route 3's balance counted
+  only the registers whose names have no brackets when it compared plain and gated roots, and timed the slice pins
+  late against the registers' midway arrivals; both are mended in the flow's balance but have not been run by a
+  build from the tree. The closing round's clock step then aligned the windows on the extraction, but it put slice
+  3's buffers on a long net whose stale extraction hid about 65 ps, and the router's whole-die iterations moved clock
+  nets that the round had not changed (slice 0's pin 17.6 ps later). The step now changes only short nets (dry run:
+  86.9 ps predicted); keeping the router off unchanged nets is open.
+- The clock step takes a slice's window behind its pin (136 to 216 ps, slow, late) as a constant from one flat run;
+  a slice built again needs it measured again.
+- The top's closing round rerouted its 580 changed nets in 2 h 00 min, as long as a first route, with 5,108
+  violations after the first iteration: the router's iterations run over the whole die. A B0 round of the top will
+  cost the same.
+- The timing rounds set the clock network dont_touch, and global_connect skips dont_touch cells: a round that adds
+  clock cells needs `eco/connect_supplies.tcl` after it, which the top's closing round now runs.
+- The B0 rounds repair setup by sizing and Vt alone (`ECO_SKIP_BUFFERING`), since rebuffering on the routed slice
+  stopped on a partial global route (RSZ-0074); a path that only a buffer would mend stays open.
 - The slice's closing round needed two mends on the rebuilt slice: placement estimates where a global route was
-  partial (RSZ-0074), and a split of slow loads that repair_design left over the slew limit.
+  partial (RSZ-0074), and a split of slow loads that repair_design left over the slew limit. The top's closing
+  round uses placement estimates too, after the same stop in repair_design.
 - A scan input is timed in the functional mode against the mean clock arrival of the design being timed, so the
-  flat check, whose mean includes the slices' registers, reads a setup miss on a scan input (24.0 ps on `scan_in[30]` in route 2, 12.6 ps on `scan_in[31]` in route 3) that the
-  top's own sign-off, with the top's registers alone, does not.
+  flat check, whose mean includes the slices' registers, reads port paths differently from the top's own sign-off
+  (a 12.6 ps setup miss on `scan_in[31]` in route 3 that sign-off did not see; on the closed top sign-off misses two
+  port paths that flat timing passes).
 
 ## Using the repository
 
