@@ -385,6 +385,11 @@ registers must come within 100 ps of the slice registers, so their trees are bal
 mean clock arrival of the slice's registers behind its pin, which the slice's views state at each corner. The
 memories are clocked from the register tree with the flops around them, not from a separate macro tree.
 
+Flat timing judges the late arrival at every sink, memories included, and a slice's sinks span 134 to 218 ps behind
+its pin (slow), so the slices alone take about 80 ps of the 100 ps. The top's closing round therefore aligns windows
+of late arrivals on the extraction rather than means (``eco/clock_window.tcl``): the slice pins are brought together
+and each band root is centred on the slices' windows (run top-a0-close1).
+
 The memories' 50 ps input hold (55 ps derated) at FF against the launch of a scan flop costs about 1,300 hold
 buffers per slice if it is met by buffers alone (estimate). Clocking the memories slightly
 earlier than their drivers, measured flat, is the first remedy, and the cell estimate allows for the rest. runs/ records the count after the
