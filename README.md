@@ -66,8 +66,10 @@ this README's commit.
   the flops evenly.
 - The flow's wire model reads the long stream nets along the slices 20 to 42% faster than their extraction. Route 3
   carries a 45% slew margin from placement and left one pin over the limit; the closing round, at the same margin
-  on the extraction, found 227 misses and fixed them (133 buffers), so the margin costs cells that extraction may
-  not need.
+  on the extraction, found 227 misses and fixed them (133 buffers in 155 nets), so the margin costs cells that
+  extraction does not need, and the reroute of those long nets is the likely reason why the round's router ran
+  over the whole die and moved clock nets. A closing round on extracted nets needs a smaller margin; this has not
+  been tried.
 - The flat clock misses skew and insertion (146.3 ps slow, 619.3 ps, run top-a0-close1). Route 3's balance counted
   only the registers whose names have no brackets when it compared plain and gated roots, and timed the slice pins
   late against the registers' midway arrivals; both are mended in the flow's balance but have not been run by a
