@@ -84,7 +84,13 @@ reroute moved 17.6 ps later; the round had repaired hold to +10 ps on its own ti
 
 Own checks on this top: ``make check-vt-top`` 0.0% SLVT of 18,910 cells, ``make check-gating-top`` 96.9% of flops
 gated (4,553 of 4,700), ``make check-scan-top`` 36 chains shift, 29,816 flops on chains (with the slice of run
-slice-a0-route4).
+slice-a0-route4), and ``make check-idle-power`` on both final databases with their extraction (57 minutes):
+
+::
+
+   workload: standard cells 67.2766 mW (total 116.8931 mW, macros 49.6165 mW)
+   idle: standard cells 2.1771 mW (total 6.8175 mW, macros 4.6404 mW)
+   idle_power: PASS idle 2.1771 mW is 3.2% of workload 67.2766 mW (limit 15.0%)
 
 .. image:: top-a0-close1-routed.png
 

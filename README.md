@@ -48,7 +48,7 @@ this README's commit.
 | B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched; top not run (**open**) | slice-b0-run3, rsc_slice-b0 sign-off |
 | Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | no slew miss; setup and hold pass but for two port paths: -27.8 ps from slice 3's `scan_out[7]` to `scan_out[35]` (output budget, SS) and -4.9 ps from `scan_in[5]` into slice 0 (input hold, FF, 3 endpoints) (**open**) | sign-off of top-a0-close1 |
 | Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | func setup +4.4 ps, hold +0.4 ps; shift setup +4,020.2 ps, hold +4.4 ps; skew 146.3 ps slow and 141.5 ps fast, insertion 619.3 ps; slice pins 334 to 407 ps against the plan's 290 ps (**open**) | `make top-flat-timing` on top-a0-close1 and slice-a0-route4 |
-| Idle power | at most 15% of the workload | 3.1% (2.00 of 65.4 mW) on the global-route top with the extracted A0 slice (**open** on final databases: a run on top-a0-close1 gave no result in this session) | `make check-idle-power`, top-a0-route2 at global route |
+| Idle power | at most 15% of the workload | 3.2% (standard cells 2.18 of 67.28 mW, every pin annotated) | `make check-idle-power` on top-a0-close1 and slice-a0-route4, extracted |
 | Top static IR drop, DRC, LVS | 1.4% top share; clean | drop 1.065% on VSS (7.46 mV into slice 0) and 0.948% on VDD; DRC and LVS pass | sign-off of top-a0-close1 |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
 | Ordering models | no counterexample | both pass; every switched-off path gives one | `make model`, `make model-variants` |
