@@ -221,6 +221,11 @@ eco::route $reports/eco_drc.rpt
 eco::check_routed
 
 # Fill and connect the supplies
+# The clock network's dont_touch is the round's own and goes first: global_connect skips dont_touch cells (ODB-0383),
+# which left the seven clock buffers that the clock window step added in run top-a0-close1 without supplies.
+# eco/connect_supplies.tcl still checks every supply pin before the finish.
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $clock_cells] -filter "direction == output"]]
+unset_dont_touch [get_cells $clock_cells]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

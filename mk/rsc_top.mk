@@ -75,6 +75,11 @@ top-final: top-check-views ## Top: fill, extraction, reports and merged GDS from
 # 218 ps at the latest, slow and late, and the top's registers up to 40 ps after the slices', for 139.9 ps of skew.
 # As on the slice, repair_design stopped on a partial global route (RSZ-0074) with global-route estimates, so the round
 # estimates the nets that it changes from placement and repairs setup by sizing and Vt alone.
+# The slew margin is 15%: the round reads the extraction on every net that it does not change, and at 45% it repaired
+# 227 nets of which sign-off found 1 over the limit, putting 133 buffers on 155 long nets (run top-a0-close1). The
+# router then ran beside the clock trunk: the net from wire6104 to clock_slice0 kept its route, but its coupling grew
+# from 13.1 to 22.3 fF and clock_slice0 came 15 ps later. The hold margin is 15 ps, since that shift left
+# scan_in[5] into u_slice0 4.9 ps short of hold at the fast corner.
 TOP_A0_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/a0
 TOP_CLOSE_ORFS = $(TOP_ORFS) \
   FLOW_VARIANT=a0 \
@@ -82,7 +87,7 @@ TOP_CLOSE_ORFS = $(TOP_ORFS) \
   ECO_START_SPEF=$(TOP_RESULTS)/6_final.spef \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
   ECO_PERIOD_PS=1149 ECO_TOUCH_LIMIT_PCT=8 ECO_SLVT_LIMIT_PCT=20 \
-  ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=45 ECO_SPLIT_MIN_LOADS=4 \
+  ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=15 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=15 ECO_SPLIT_MIN_LOADS=4 \
   ECO_CLOCK_WINDOW="slow 136 216" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1
 
 top-close: top-check-views ## Top: closing round at 1149 ps on the final database, then fill, extraction and GDS
