@@ -343,3 +343,44 @@ proc eco::check_routed {} {
   }
   puts "eco: every signal net with two or more pins has a wire"
 }
+
+# Copy a SPEF file without the nets that an edit changed
+# A net whose pins an edit changed keeps its old extraction on reading, pins that left it included: a buffer put
+# between balance_pin_0_13935 and u_slice1/clk read the slice pin's 10 fF on its input net, and the slice pin 39 ps
+# late (run top-a0-close2, stopped before routing). Left out, those nets keep their placement estimates.
+# Returns the number of nets left out.
+proc eco::filter_spef {from to names} {
+  set drop {}
+  foreach name $names {
+    dict set drop [string map {\\ {}} $name] 1
+  }
+  set in [open $from]
+  set out [open $to w]
+  set ids {}
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$skip} {
+      if {[string match {\*END*} $line]} {
+        set skip 0
+      }
+      continue
+    }
+    if {[string match {\*D_NET *} $line]} {
+      set id [lindex [split $line] 1]
+      if {[dict exists $ids $id] || [dict exists $drop [string map {\\ {}} $id]]} {
+        set skip 1
+        incr dropped
+        continue
+      }
+    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+      if {[dict exists $drop [string map {\\ {}} $name]]} {
+        dict set ids $id 1
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return $dropped
+}

@@ -74,8 +74,14 @@ if {$estimate ni {global_routing placement}} {
   error "eco: ECO_ESTIMATE must be global_routing or placement, not $estimate"
 }
 log_cmd estimate_parasitics -$estimate
+# The nets that the clock step changed keep their estimates, since their old extraction names pins that left them
+set spef $::env(ECO_START_SPEF)
+if {[llength $clock_window_nets]} {
+  set spef [file join $::env(OBJECTS_DIR) eco_start.spef]
+  puts "eco: [eco::filter_spef $::env(ECO_START_SPEF) $spef $clock_window_nets] nets of the clock step read as estimates"
+}
 foreach corner [sta::scenes] {
-  log_cmd read_spef -corner $corner $::env(ECO_START_SPEF)
+  log_cmd read_spef -corner $corner $spef
 }
 
 # With placement estimates, no net that the repair makes gets a global route of its own, so the incremental global

@@ -41,7 +41,9 @@ ECO_SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(ECO_ARGS)
 
 # Top
-# The top is timed with the B0 slice's views and streamed with its GDS.
+# The top is timed with the B0 slice's views and streamed with its GDS. Its round takes the estimates, slew margin and
+# repairs of the top's closing round (mk/rsc_top.mk), where repair_design stopped on a partial global route
+# (RSZ-0074) as on the slice; the clock tree stays as frozen.
 ECO_TOP_FROZEN ?= $(TOP_A0_RESULTS)
 ECO_TOP_WORK ?= $(BUILD)/rsc_top/eco
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/rsc_top/b0
@@ -61,7 +63,8 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_START=$(abspath $(ECO_TOP_FROZEN))/6_final.odb \
   ECO_START_SPEF=$(abspath $(ECO_TOP_FROZEN))/6_final.spef \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
-  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=5 ECO_DISPLACEMENT_UM=5 \
+  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 \
+  ECO_ESTIMATE=placement ECO_SLEW_MARGIN_PCT=15 ECO_SPLIT_MIN_LOADS=4 ECO_SKIP_BUFFERING=1 \
   $(ECO_ARGS)
 
 ECO_FINAL_FILES = 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef 6_final.sdc

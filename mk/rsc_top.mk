@@ -78,8 +78,8 @@ top-final: top-check-views ## Top: fill, extraction, reports and merged GDS from
 # The slew margin is 15%: the round reads the extraction on every net that it does not change, and at 45% it repaired
 # 227 nets of which sign-off found 1 over the limit, putting 133 buffers on 155 long nets (run top-a0-close1). The
 # router then ran beside the clock trunk: the net from wire6104 to clock_slice0 kept its route, but its coupling grew
-# from 13.1 to 22.3 fF and clock_slice0 came 15 ps later. The hold margin is 15 ps, since that shift left
-# scan_in[5] into u_slice0 4.9 ps short of hold at the fast corner.
+# from 13.1 to 22.3 fF and clock_slice0 came 15 ps later. The hold margin stays 10 ps: at 15 ps the repair found
+# 1,313 endpoints and added 1,356 buffers, 7.3% of the cells (run top-a0-close2, stopped before routing).
 TOP_A0_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/a0
 TOP_CLOSE_ORFS = $(TOP_ORFS) \
   FLOW_VARIANT=a0 \
@@ -87,7 +87,7 @@ TOP_CLOSE_ORFS = $(TOP_ORFS) \
   ECO_START_SPEF=$(TOP_RESULTS)/6_final.spef \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
   ECO_PERIOD_PS=1149 ECO_TOUCH_LIMIT_PCT=8 ECO_SLVT_LIMIT_PCT=20 \
-  ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=15 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=15 ECO_SPLIT_MIN_LOADS=4 \
+  ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=15 ECO_SPLIT_MIN_LOADS=4 \
   ECO_CLOCK_WINDOW="slow 136 216" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1
 
 top-close: top-check-views ## Top: closing round at 1149 ps on the final database, then fill, extraction and GDS
