@@ -220,6 +220,51 @@ proc eco_clock::balance {roots slice_master corner inside_low inside_high tolera
   return [lsort -unique $eco_clock::nets]
 }
 
+# Lift the top's roots at a second corner to a floor below the slices' latest sinks there
+# The slices' pins are reached over long trunk wires, whose delay the corners share, and the top's registers over
+# buffers, whose delay falls at the fast corner: after the slow step of run top-a0-close3 the south band's registers
+# came 106.8 ps before slice 0's latest at the fast corner (flat timing), against 80.6 ps of skew at the slow one.
+# A root whose earliest sink there lies below the floor (latest slice sink less the skew aimed at) gets a buffer ahead
+# of it, one at a time, unless that would put its latest sink at the first corner more than the skew aimed at after the
+# earliest sink there.
+proc eco_clock::floor_roots {roots pins corner inside_low inside_high skew first_corner first_low first_high tolerance} {
+  set latest [tcl::mathfunc::max {*}[lmap iterm $pins {expr {[eco_clock::pin_late $iterm $corner] + $inside_high}}]]
+  set lows [lmap iterm $pins {expr {[eco_clock::pin_late $iterm $first_corner] + $first_low}}]
+  foreach root $roots {
+    lappend lows [lindex [eco_clock::root_window $root $first_corner] 0]
+  }
+  set ceiling [expr {[tcl::mathfunc::min {*}$lows] + $skew}]
+  set floor [expr {$latest - $skew}]
+  puts [format "eco_clock: floor %.1f ps at %s, ceiling %.1f ps at %s" $floor $corner $ceiling $first_corner]
+  foreach root $roots {
+    set input [[[ord::get_db_block] findInst $root] findITerm A]
+    for {set step 0} {$step < 4} {incr step} {
+      lassign [eco_clock::root_window $root $corner] low
+      if {$low >= $floor - $tolerance / 2.0} break
+      set inst [eco_clock::add_before $input $floor [list eco_clock::root_low $root $corner]]
+      lassign [eco_clock::root_window $root $first_corner] first_low first_high
+      if {$first_high > $ceiling} {
+        puts [format "eco_clock: %s ends at %.1f ps at %s, after %.1f ps; taken out again" [$inst getName] \
+          $first_high $first_corner $ceiling]
+        set output [[$inst findITerm Y] getNet]
+        set net [[$inst findITerm A] getNet]
+        $input disconnect
+        $input connect $net
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        eco_clock::update
+        break
+      }
+    }
+  }
+}
+
+proc eco_clock::root_low {root corner} {
+  return [lindex [eco_clock::root_window $root $corner] 0]
+}
+
 proc eco_clock::pin_late {iterm corner} {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set time [eco_clock::late $name $corner]

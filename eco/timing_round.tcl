@@ -42,7 +42,10 @@ if {[env_var_exists_and_non_empty ECO_PORT_BUFFERS]} {
 # (EST-0104 in repair_design), so it times the tree on the extraction alone. Its nets are routed globally at once.
 set clock_window_nets {}
 if {[env_var_exists_and_non_empty ECO_CLOCK_WINDOW]} {
-  lassign $::env(ECO_CLOCK_WINDOW) window_corner window_low window_high
+  lassign $::env(ECO_CLOCK_WINDOW) window_corner window_low window_high window_tolerance
+  if {$window_tolerance eq ""} {
+    set window_tolerance 6.0
+  }
   source [file join [file dirname [info script]] clock_window.tcl]
   foreach corner [sta::scenes] {
     log_cmd read_spef -corner $corner $::env(ECO_START_SPEF)
@@ -60,7 +63,23 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_WINDOW]} {
   }
   set roots [lsort $roots]
   log_cmd global_route -start_incremental
-  set clock_window_nets [eco_clock::balance $roots rsc_slice $window_corner $window_low $window_high 6.0]
+  set clock_window_nets [eco_clock::balance $roots rsc_slice $window_corner $window_low $window_high \
+    $window_tolerance]
+  # ECO_CLOCK_FLOOR gives a second corner, a slice's window behind its pin there and the skew aimed at, as
+  # "corner low high skew" in ps; see eco_clock::floor_roots.
+  set slice_pins [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rsc_slice"} continue
+    $inst findITerm clk
+  }]
+  if {[env_var_exists_and_non_empty ECO_CLOCK_FLOOR]} {
+    lassign $::env(ECO_CLOCK_FLOOR) floor_corner floor_low floor_high floor_skew
+    eco_clock::report $roots $slice_pins $floor_corner $floor_low $floor_high before_floor
+    eco_clock::floor_roots $roots $slice_pins $floor_corner $floor_low $floor_high $floor_skew \
+      $window_corner $window_low $window_high $window_tolerance
+    eco_clock::report $roots $slice_pins $floor_corner $floor_low $floor_high after_floor
+    eco_clock::report $roots $slice_pins $window_corner $window_low $window_high after_floor
+    set clock_window_nets [lsort -unique $eco_clock::nets]
+  }
   log_cmd global_route -end_incremental
 }
 
@@ -101,10 +120,15 @@ source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 if {[llength $clock_window_nets]} {
   eco_clock::update
-  eco_clock::report $roots [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "rsc_slice"} continue
-    $inst findITerm clk
-  }] $window_corner $window_low $window_high annotated
+  eco_clock::report $roots $slice_pins $window_corner $window_low $window_high annotated
+  if {[env_var_exists_and_non_empty ECO_CLOCK_FLOOR]} {
+    eco_clock::report $roots $slice_pins $floor_corner $floor_low $floor_high annotated
+  }
+  # ECO_DRY_RUN=1 stops here, to judge the clock step before a round is routed
+  if {[env_var_exists_and_non_empty ECO_DRY_RUN] && $::env(ECO_DRY_RUN)} {
+    puts "eco: dry run, nothing written"
+    exit 0
+  }
 }
 
 # Record the starting point

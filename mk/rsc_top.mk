@@ -29,7 +29,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	NUM_CORES=$(THREADS)
 
-.PHONY: top-check-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-close top-close-finish top-all top-clean
+.PHONY: top-check-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-close top-close-round2 top-close-finish top-all top-clean
 .PHONY: top-image top-bumps top-ir top-flat-timing top-flat-timing-bad top-step top-run
 
 top-check-views:
@@ -90,10 +90,35 @@ TOP_CLOSE_ORFS = $(TOP_ORFS) \
   ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=15 ECO_SPLIT_MIN_LOADS=4 \
   ECO_CLOCK_WINDOW="slow 136 216" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1
 
-top-close: top-check-views ## Top: closing round at 1149 ps on the final database, then fill, extraction and GDS
+top-close: top-check-views ## Top: two closing rounds at 1149 ps on the final database, each with fill, extraction and GDS
 	rm -rf $(TOP_A0_RESULTS)
 	mkdir -p $(TOP_A0_RESULTS)
 	$(TOP_CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_round.tcl RUN_LOG_NAME_STEM=5_close
+	$(MAKE) --no-print-directory top-close-finish
+	rm -rf $(TOP_CLOSE_ROUND1) && mkdir -p $(TOP_CLOSE_ROUND1)
+	cd $(TOP_A0_RESULTS) && cp 6_final.odb 6_final.spef $(abspath $(TOP_CLOSE_ROUND1))/
+	$(MAKE) --no-print-directory top-close-round2
+
+# Second round
+# The first round balances the clock at the slow corner. Its trunk wires keep their delay at the fast corner while the
+# top's buffers speed up, so that after it (run top-a0-close3) flat timing read 80.6 ps of skew at the slow corner and
+# 106.8 ps at the fast one, the south band's registers earliest. The second round starts from the first one's
+# extraction and lifts the top's roots at the fast corner (eco_clock::floor_roots); at a tolerance of 8 ps the slow
+# step leaves the tree as it is. A slice's window at the fast corner, 85 to 156 ps behind its pin as the top's views
+# time the pin, is taken from that flat run (slice 0's latest sink 403.4 ps flat against 248.0 ps at its pin).
+TOP_CLOSE_ROUND1 = $(TOP_WORK)/close_round1
+TOP_CLOSE2_ORFS = $(TOP_ORFS) \
+  FLOW_VARIANT=a0 \
+  ECO_START=$(abspath $(TOP_CLOSE_ROUND1))/6_final.odb \
+  ECO_START_SPEF=$(abspath $(TOP_CLOSE_ROUND1))/6_final.spef \
+  ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
+  ECO_PERIOD_PS=1149 ECO_TOUCH_LIMIT_PCT=8 ECO_SLVT_LIMIT_PCT=20 \
+  ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=15 ECO_SPLIT_MIN_LOADS=4 \
+  ECO_CLOCK_WINDOW="slow 136 216 8" ECO_CLOCK_FLOOR="fast 85 156 95" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1
+
+top-close-round2: top-check-views ## Top: second closing round, from the first one's extraction
+	@test -f $(TOP_CLOSE_ROUND1)/6_final.spef || { echo "top: no first closing round in $(TOP_CLOSE_ROUND1)"; exit 1; }
+	$(TOP_CLOSE2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_round.tcl RUN_LOG_NAME_STEM=5_close2
 	$(MAKE) --no-print-directory top-close-finish
 
 # The round's new clock buffers need their supplies connected (eco/connect_supplies.tcl) before the finish.
