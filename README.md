@@ -12,19 +12,19 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 **State: not signed off.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml --record` gives
 SIGNOFF PASS rsc_slice-a0 on the closed A0 slice of run slice-a0-route4 (setup +6.1 ps, hold +8.1 ps). Its B0
 rounds (run slice-b0-run3) reach +33.9 ps of setup and +10.0 ps of hold at 1111 ps after extraction; and
-`signoff run signoff/rsc_slice.toml -D variant=b0 --record` gives SIGNOFF PASS rsc_slice-b0 (1.28% of cells touched). The top of run top-a0-route3 was closed by its first closing round (run top-a0-close1), which
-fixed the last slew miss and moved the clock windows. Its whole sign-off run (`signoff run signoff/rsc_top.toml
---record`) passes every check but slack, with DRC, LVS and a drop of 1.065% clean, and two port paths short:
--27.8 ps of output setup from slice 3 and -4.9 ps of input hold into slice 0. Flat timing still misses
-skew (146.3 ps slow, 141.5 ps fast) and insertion (619.3 ps): the round's clock step misjudged slice 3's branch
-on a stale extraction, and its reroute moved clock nets that it had not touched. The step has been mended but not
-routed again, so the top has no frozen A0 database and B0 of the top has not been run.
+`signoff run signoff/rsc_slice.toml -D variant=b0 --record` gives SIGNOFF PASS rsc_slice-b0 (1.28% of cells touched).
+The top is signed off at A0: `signoff run signoff/rsc_top.toml --record` gives SIGNOFF PASS rsc_top-a0 on the
+closing round of run top-a0-close3 (setup +6.0 ps, hold +9.9 ps, drop 1.065%, DRC and LVS clean). Flat timing of
+that top with the A0 slice meets skew and insertion at the slow corner (80.6 ps, 554.4 ps) but not at the fast one
+(106.8 ps of skew), and reads -4.9 ps of setup on a scan input into slice 3 that the top's own sign-off reads at
++118.4 ps. A second closing round that lifts the top's roots at the fast corner (run top-a0-close4) is being
+routed; B0 of the top has not been signed off, since it must start from the A0 top that is frozen last.
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
 committed at `ec3cbac`, the B0 slice figures from `ffa63f4` with the round script of `769bc5c`, the top's from
-`d825403` (route 3) and `769bc5c` with `f9c5a51` (closing round 1), and the flat figures from the flat script of
-this README's commit.
+`d825403` (route 3) and `83c2b43` (closing round 3), and the flat figures from the flat script of this README's
+commit.
 
 ## Targets and results
 
@@ -46,10 +46,10 @@ this README's commit.
 | Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close1 |
 | Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close1 |
 | B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched; top not run (**open**) | slice-b0-run3, rsc_slice-b0 sign-off |
-| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | no slew miss; setup and hold pass but for two port paths: -27.8 ps from slice 3's `scan_out[7]` to `scan_out[35]` (output budget, SS) and -4.9 ps from `scan_in[5]` into slice 0 (input hold, FF, 3 endpoints) (**open**) | sign-off of top-a0-close1 |
-| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | func setup +4.4 ps, hold +0.4 ps; shift setup +4,020.2 ps, hold +4.4 ps; skew 146.3 ps slow and 141.5 ps fast, insertion 619.3 ps; slice pins 334 to 407 ps against the plan's 290 ps (**open**) | `make top-flat-timing` on top-a0-close1 and slice-a0-route4 |
+| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +6.0 ps (func, SS), hold +9.9 ps (FF), no slew miss | sign-off of top-a0-close3 |
+| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | func setup -4.9 ps (`scan_in[31]` into slice 3), hold +8.1 ps; shift setup +4,025.7 ps, hold +8.1 ps; skew 80.6 ps slow and 106.8 ps fast, insertion 554.4 ps slow; slice pins 335 to 342 ps slow against the plan's 290 ps (**open**) | `make top-flat-timing` on top-a0-close3 and slice-a0-route4 |
 | Idle power | at most 15% of the workload | 3.2% (standard cells 2.18 of 67.28 mW, every pin annotated) | `make check-idle-power` on top-a0-close1 and slice-a0-route4, extracted |
-| Top static IR drop, DRC, LVS | 1.4% top share; clean | drop 1.065% on VSS (7.46 mV into slice 0) and 0.948% on VDD; DRC and LVS pass | sign-off of top-a0-close1 |
+| Top static IR drop, DRC, LVS | 1.4% top share; clean | drop 1.065% (7.46 mV); DRC and LVS pass | sign-off of top-a0-close3 |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
 | Ordering models | no counterexample | both pass; every switched-off path gives one | `make model`, `make model-variants` |
 
