@@ -65,34 +65,35 @@ commit.
   1,563 flops each on the routed top) set the top's shift time. A lockup latch would let the four chains share
   the flops evenly.
 - The flow's wire model reads the long stream nets along the slices 20 to 42% faster than their extraction. Route 3
-  carries a 45% slew margin from placement and left one pin over the limit; the closing round, at the same margin
-  on the extraction, found 227 misses and fixed them (133 buffers in 155 nets), so the margin costs cells that
-  extraction does not need, and the reroute of those long nets is the likely reason why the round's router ran
-  over the whole die and moved clock nets. A closing round on extracted nets needs a smaller margin; this has not
-  been tried.
-- The flat clock misses skew and insertion (146.3 ps slow, 619.3 ps, run top-a0-close1). Route 3's balance counted
-  only the registers whose names have no brackets when it compared plain and gated roots, and timed the slice pins
-  late against the registers' midway arrivals; both are mended in the flow's balance but have not been run by a
-  build from the tree. The closing round's clock step then aligned the windows on the extraction, but it put slice
-  3's buffers on a long net whose stale extraction hid about 65 ps, and the router's whole-die iterations moved clock
-  nets that the round had not changed (slice 0's pin 17.6 ps later). The step now changes only short nets (dry run:
-  86.9 ps predicted); keeping the router off unchanged nets is open.
-- The clock step takes a slice's window behind its pin (136 to 216 ps, slow, late) as a constant from one flat run;
-  a slice built again needs it measured again.
-- The top's closing round rerouted its 580 changed nets in 2 h 00 min, as long as a first route, with 5,108
-  violations after the first iteration: the router's iterations run over the whole die. A B0 round of the top will
-  cost the same.
-- The timing rounds set the clock network dont_touch, and global_connect skips dont_touch cells: a round that adds
-  clock cells needs `eco/connect_supplies.tcl` after it, which the top's closing round now runs.
+  carries a 45% slew margin from placement and left one pin over the limit. A closing round reads the extraction on
+  every net that it does not change, so it uses 15%: one miss in run top-a0-close3, against 227 misses (133
+  buffers in 155 long nets) at 45% in run top-a0-close1, where the rerouting beside the trunk added 9 fF of
+  coupling to clock_slice0's input net and made that slice's pin 15 ps later.
+- The flat clock depends on a closing round. Route 3's balance counted only the registers whose names have no
+  brackets when it compared plain and gated roots, and timed the slice pins late against the registers' midway
+  arrivals; both are mended in the flow's balance but have not been run by a build from the tree. The closing
+  round's clock step aligns the windows of late arrivals on the extraction (86.9 ps predicted at the slow corner,
+  slice pins within 2.1 ps of their prediction after routing in run top-a0-close3). It balances one corner: the
+  trunk wires to the slices keep their delay at the fast corner while the top's buffers speed up, so the fast corner
+  read 106.8 ps there. The second round lifts the top's roots at the fast corner within the slow corner's skew.
+- The clock step takes a slice's window behind its pin as constants from one flat run (136 to 216 ps slow, 85 to
+  156 ps fast, late, as the top's views time the pin); a slice built again needs them measured again.
+- The slice's views time its inputs with an ideal driver. Flat, the top's BUFx3 repeaters drive slice 3's long
+  `scan_in[3]` net, and the functional mode reads -4.9 ps of setup from `scan_in[31]` (run top-a0-close3) where the
+  top's sign-off reads +118.4 ps. The path carries scan data, which the flops take only in shift mode (+4,025.7 ps);
+  no exception is written for it. An input buffer at each slice port, or stronger repeaters at the top, would
+  close it.
+- The router's iterations run over the whole die in every closing round: 2 h 00 min for 580 changed nets on 6
+  threads (run top-a0-close1), 55 min for 187 on 12 (run top-a0-close3).
+- The timing rounds set the clock network dont_touch and clear it before fill and global_connect, which skips
+  dont_touch cells (ODB-0383); `eco/connect_supplies.tcl` still checks every supply pin after the top's rounds.
 - The B0 rounds repair setup by sizing and Vt alone (`ECO_SKIP_BUFFERING`), since rebuffering on the routed slice
   stopped on a partial global route (RSZ-0074); a path that only a buffer would mend stays open.
 - The slice's closing round needed two mends on the rebuilt slice: placement estimates where a global route was
   partial (RSZ-0074), and a split of slow loads that repair_design left over the slew limit. The top's closing
   round uses placement estimates too, after the same stop in repair_design.
 - A scan input is timed in the functional mode against the mean clock arrival of the design being timed, so the
-  flat check, whose mean includes the slices' registers, reads port paths differently from the top's own sign-off
-  (a 12.6 ps setup miss on `scan_in[31]` in route 3 that sign-off did not see; on the closed top sign-off misses two
-  port paths that flat timing passes).
+  flat check, whose mean includes the slices' registers, reads port paths differently from the top's own sign-off.
 
 ## Using the repository
 
