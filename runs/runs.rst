@@ -140,6 +140,39 @@ table.
      - 18,910
      - not recorded
      - Top A0 closing round 1
+   * - top-a0-close2
+     - rsc_top
+     - closing round on route 3, stopped in its detailed route (hold margin 15 ps)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - 20,045 (1,361 added)
+     - not recorded
+     - Top A0 closing round 2
+   * - top-a0-close3
+     - rsc_top
+     - closing round on route 3 with the mended clock step, final, extracted, signed off
+     - +6.0 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 18,774
+     - 48.1% (sign-off)
+     - Top A0 closing round 3
+   * - top-a0-close4
+     - rsc_top
+     - second closing round on close 3 (fast-corner clock floor), final, extracted, signed off
+     - +27.8 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 18,794
+     - 48.1% (sign-off)
+     - Top A0 closing round 4
    * - top-a0-route1
      - rsc_top
      - detailed route, stopped (early slice views)

@@ -9,22 +9,24 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 
 ![Routed slice](runs/slice-a0-routed.png)
 
-**State: not signed off.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml --record` gives
-SIGNOFF PASS rsc_slice-a0 on the closed A0 slice of run slice-a0-route4 (setup +6.1 ps, hold +8.1 ps). Its B0
-rounds (run slice-b0-run3) reach +33.9 ps of setup and +10.0 ps of hold at 1111 ps after extraction; and
-`signoff run signoff/rsc_slice.toml -D variant=b0 --record` gives SIGNOFF PASS rsc_slice-b0 (1.28% of cells touched).
-The top is signed off at A0: `signoff run signoff/rsc_top.toml --record` gives SIGNOFF PASS rsc_top-a0 on the
-closing round of run top-a0-close3 (setup +6.0 ps, hold +9.9 ps, drop 1.065%, DRC and LVS clean). Flat timing of
-that top with the A0 slice meets skew and insertion at the slow corner (80.6 ps, 554.4 ps) but not at the fast one
-(106.8 ps of skew), and reads -4.9 ps of setup on a scan input into slice 3 that the top's own sign-off reads at
-+118.4 ps. A second closing round that lifts the top's roots at the fast corner (run top-a0-close4) is being
-routed; B0 of the top has not been signed off, since it must start from the A0 top that is frozen last.
+![Routed top, A0 (run top-a0-close4)](runs/top-a0-close4-routed.png)
+
+**State: A0 signed off at both levels; B0 signed off for the slice only.** The slice is signed off at A0:
+`signoff run signoff/rsc_slice.toml --record` gives SIGNOFF PASS rsc_slice-a0 on the closed A0 slice of run
+slice-a0-route4 (setup +6.1 ps, hold +8.1 ps). Its B0 rounds (run slice-b0-run3) reach +33.9 ps of setup and
++10.0 ps of hold at 1111 ps after extraction, and `signoff run signoff/rsc_slice.toml -D variant=b0 --record` gives
+SIGNOFF PASS rsc_slice-b0 (1.28% of cells touched). The top is signed off at A0: `signoff run signoff/rsc_top.toml
+--record` gives SIGNOFF PASS rsc_top-a0 on the second closing round of run top-a0-close4 (setup +27.8 ps, hold
++8.9 ps, drop 1.065%, DRC and LVS clean), which is the frozen A0 top. Flat timing of that top with the A0 slice
+meets skew (85.1 ps slow, 94.1 ps fast) and insertion (558.8 ps) and passes in shift mode, but reads -7.8 ps of
+functional setup on two scan inputs into slice 3 that the top's own sign-off reads at +96.6 and +164.9 ps (open).
+B0 of the top has not been run on that database (open).
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
 committed at `ec3cbac`, the B0 slice figures from `ffa63f4` with the round script of `769bc5c`, the top's from
-`d825403` (route 3) and `83c2b43` (closing round 3), and the flat figures from the flat script of this README's
-commit.
+`d825403` (route 3), `83c2b43` (closing round 3) and `b1e1dae` (closing round 4), and the flat figures from the
+flat script of this README's commit.
 
 ## Targets and results
 
@@ -42,14 +44,14 @@ commit.
 | Slice DRC, LVS, IR drop | clean; 0.6% drop in the slice | pass | rsc_slice-a0 sign-off (slice-a0-route4) |
 | Slice utilization | 52% | 52.2% placed, 53.7% routed | slice-a0-route4 |
 | Slice clock insertion | 270 ps budget inside the slice | 214.3 ps mean, 34 ps spread (slow, late, extracted); 218.2 ps to the latest register in flat timing | slice-a0-route4, top-a0-route3 |
-| SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 18,910 | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close1 |
-| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close1 |
-| Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close1 |
-| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched; top not run (**open**) | slice-b0-run3, rsc_slice-b0 sign-off |
-| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +6.0 ps (func, SS), hold +9.9 ps (FF), no slew miss | sign-off of top-a0-close3 |
-| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | func setup -4.9 ps (`scan_in[31]` into slice 3), hold +8.1 ps; shift setup +4,025.7 ps, hold +8.1 ps; skew 80.6 ps slow and 106.8 ps fast, insertion 554.4 ps slow; slice pins 335 to 342 ps slow against the plan's 290 ps (**open**) | `make top-flat-timing` on top-a0-close3 and slice-a0-route4 |
-| Idle power | at most 15% of the workload | 3.2% (standard cells 2.18 of 67.28 mW, every pin annotated) | `make check-idle-power` on top-a0-close1 and slice-a0-route4, extracted |
-| Top static IR drop, DRC, LVS | 1.4% top share; clean | drop 1.065% (7.46 mV); DRC and LVS pass | sign-off of top-a0-close3 |
+| SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 18,794 | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close4 |
+| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close4 |
+| Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close4 |
+| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched; top not run on the frozen A0 top of top-a0-close4 (**open**) | slice-b0-run3, rsc_slice-b0 sign-off |
+| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +27.8 ps (func, SS), hold +8.9 ps (FF), no slew miss | sign-off of top-a0-close4 |
+| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | skew 85.1 ps slow and 94.1 ps fast, insertion 558.8 ps slow; func hold +8.1 ps, shift setup +4,045.1 ps and hold +8.1 ps; func setup -7.8 ps and -7.3 ps from `scan_in[31]` and `scan_in[33]` into slice 3 (**open**); slice pins 335 to 342 ps slow against the plan's 290 ps | `make top-flat-timing` on top-a0-close4 and slice-a0-route4 |
+| Idle power | at most 15% of the workload | 3.2% (standard cells 2.17 of 67.29 mW, every pin annotated) | `make check-idle-power` on top-a0-close4 and slice-a0-route4, extracted |
+| Top static IR drop, DRC, LVS | 1.4% top share; clean | drop 1.065% (7.46 mV); DRC and LVS pass | sign-off of top-a0-close4 |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
 | Ordering models | no counterexample | both pass; every switched-off path gives one | `make model`, `make model-variants` |
 
@@ -75,16 +77,17 @@ commit.
   round's clock step aligns the windows of late arrivals on the extraction (86.9 ps predicted at the slow corner,
   slice pins within 2.1 ps of their prediction after routing in run top-a0-close3). It balances one corner: the
   trunk wires to the slices keep their delay at the fast corner while the top's buffers speed up, so the fast corner
-  read 106.8 ps there. The second round lifts the top's roots at the fast corner within the slow corner's skew.
+  read 106.8 ps there. The second round lifts the top's roots at the fast corner within the slow corner's skew
+  (run top-a0-close4: 85.1 ps slow, 94.1 ps fast), which leaves 5.9 ps of margin at the fast corner.
 - The clock step takes a slice's window behind its pin as constants from one flat run (136 to 216 ps slow, 85 to
   156 ps fast, late, as the top's views time the pin); a slice built again needs them measured again.
 - The slice's views time its inputs with an ideal driver. Flat, the top's BUFx3 repeaters drive slice 3's long
-  `scan_in[3]` net, and the functional mode reads -4.9 ps of setup from `scan_in[31]` (run top-a0-close3) where the
-  top's sign-off reads +118.4 ps. The path carries scan data, which the flops take only in shift mode (+4,025.7 ps);
+  `scan_in[3]` net, and the functional mode reads -7.8 ps of setup from `scan_in[31]` (run top-a0-close4) where the
+  top's sign-off reads +96.6 ps. The path carries scan data, which the flops take only in shift mode (+4,045.1 ps);
   no exception is written for it. An input buffer at each slice port, or stronger repeaters at the top, would
   close it.
 - The router's iterations run over the whole die in every closing round: 2 h 00 min for 580 changed nets on 6
-  threads (run top-a0-close1), 55 min for 187 on 12 (run top-a0-close3).
+  threads (run top-a0-close1), 55 min for 187 on 12 (run top-a0-close3), 73 min for 40 on 8 (run top-a0-close4).
 - The timing rounds set the clock network dont_touch and clear it before fill and global_connect, which skips
   dont_touch cells (ODB-0383); `eco/connect_supplies.tcl` still checks every supply pin after the top's rounds.
 - The B0 rounds repair setup by sizing and Vt alone (`ECO_SKIP_BUFFERING`), since rebuffering on the routed slice
