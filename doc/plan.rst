@@ -388,7 +388,10 @@ memories are clocked from the register tree with the flops around them, not from
 Flat timing judges the late arrival at every sink, memories included, and a slice's sinks span 134 to 218 ps behind
 its pin (slow), so the slices alone take about 80 ps of the 100 ps. The top's closing round therefore aligns windows
 of late arrivals on the extraction rather than means (``eco/clock_window.tcl``): the slice pins are brought together
-and each band root is centred on the slices' windows (run top-a0-close1).
+and each band root is centred on the slices' windows at the slow corner (run top-a0-close3). The slices are reached
+over long trunk wires, whose delay the corners share, and the bands over buffers, which speed up at the fast corner,
+so a second round lifts the band roots there to within the skew of the slices' latest sinks, as long as the slow
+corner stays within it too (run top-a0-close4: 85.1 ps slow, 94.1 ps fast, flat).
 
 The memories' 50 ps input hold (55 ps derated) at FF against the launch of a scan flop costs about 1,300 hold
 buffers per slice if it is met by buffers alone (estimate). Clocking the memories slightly
