@@ -63,6 +63,9 @@ top-a0-close3 since the later bands moved the mean clock arrival that the port b
 reads +96.6 and +164.9 ps at the slice pins: flat, the top's BUFx3 repeaters drive the slice's long input net,
 which the slice's view timed with an ideal driver.
 
+The pictures were drawn by ``flow/rsc_top/image.tcl`` from this round's ``6_final.odb`` (``IMAGE_VIEW=all`` and
+``clock``) and scaled to 1,400 pixels wide with ImageMagick's ``convert``.
+
 .. image:: top-a0-close4-routed.png
 
 .. image:: top-a0-close4-clock.png
