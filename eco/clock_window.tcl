@@ -91,23 +91,29 @@ proc eco_clock::remove_before {iterm} {
   if {$buffer eq "" || ![regexp {^(balance|eco_clock)_} [$buffer getName]]} {
     return 0
   }
-  set output [[$buffer findITerm Y] getNet]
   set input [[$buffer findITerm A] getNet]
   if {[eco_clock::span $input] > 20.0} {
     return 0
   }
+  puts "eco_clock: removed [$buffer getName] ([[$buffer getMaster] getName])"
+  eco_clock::take_out $buffer
+  lappend eco_clock::nets [$input getName]
+  return 1
+}
+
+# Move a buffer's loads onto its input net and delete the buffer and its output net
+proc eco_clock::take_out {buffer} {
+  set output [[$buffer findITerm Y] getNet]
+  set input [[$buffer findITerm A] getNet]
   foreach load [$output getITerms] {
     if {[$load getInst] eq $buffer} continue
     $load disconnect
     $load connect $input
   }
-  puts "eco_clock: removed [$buffer getName] ([[$buffer getMaster] getName])"
   [$buffer findITerm A] disconnect
   [$buffer findITerm Y] disconnect
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
-  lappend eco_clock::nets [$input getName]
-  return 1
 }
 
 # Put a buffer ahead of a pin and give it the master that brings a measure closest to a target
@@ -246,14 +252,7 @@ proc eco_clock::floor_roots {roots pins corner inside_low inside_high skew first
       if {$first_high > $ceiling} {
         puts [format "eco_clock: %s ends at %.1f ps at %s, after %.1f ps; taken out again" [$inst getName] \
           $first_high $first_corner $ceiling]
-        set output [[$inst findITerm Y] getNet]
-        set net [[$inst findITerm A] getNet]
-        $input disconnect
-        $input connect $net
-        [$inst findITerm A] disconnect
-        [$inst findITerm Y] disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
+        eco_clock::take_out $inst
         eco_clock::update
         break
       }

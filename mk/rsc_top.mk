@@ -107,14 +107,11 @@ top-close: top-check-views ## Top: two closing rounds at 1149 ps on the final da
 # step leaves the tree as it is. A slice's window at the fast corner, 85 to 156 ps behind its pin as the top's views
 # time the pin, is taken from that flat run (slice 0's latest sink 403.4 ps flat against 248.0 ps at its pin).
 TOP_CLOSE_ROUND1 = $(TOP_WORK)/close_round1
-TOP_CLOSE2_ORFS = $(TOP_ORFS) \
-  FLOW_VARIANT=a0 \
+# It takes the first round's settings; the later assignments on the command line win.
+TOP_CLOSE2_ORFS = $(TOP_CLOSE_ORFS) \
   ECO_START=$(abspath $(TOP_CLOSE_ROUND1))/6_final.odb \
   ECO_START_SPEF=$(abspath $(TOP_CLOSE_ROUND1))/6_final.spef \
-  ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
-  ECO_PERIOD_PS=1149 ECO_TOUCH_LIMIT_PCT=8 ECO_SLVT_LIMIT_PCT=20 \
-  ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=15 ECO_SPLIT_MIN_LOADS=4 \
-  ECO_CLOCK_WINDOW="slow 136 216 8" ECO_CLOCK_FLOOR="fast 85 156 95" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1
+  ECO_CLOCK_WINDOW="slow 136 216 8" ECO_CLOCK_FLOOR="fast 85 156 95"
 
 top-close-round2: top-check-views ## Top: second closing round, from the first one's extraction
 	@test -f $(TOP_CLOSE_ROUND1)/6_final.spef || { echo "top: no first closing round in $(TOP_CLOSE_ROUND1)"; exit 1; }
