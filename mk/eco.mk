@@ -44,6 +44,9 @@ ECO_SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # The top is timed with the B0 slice's views and streamed with its GDS. Its round takes the estimates, slew margin and
 # repairs of the top's closing round (mk/rsc_top.mk), where repair_design stopped on a partial global route
 # (RSZ-0074) as on the slice; the clock tree stays as frozen.
+# Its slew margin is 30% rather than the closing round's 15%: the B0 slice's views hold each slice input to the buffer
+# library's 320 ps, which the frozen A0 top breaks on long nets (up to 1,072 ps flat, run top-a0-close4), and the
+# repair's estimate reads those nets 20 to 42% faster than their extraction (run top-a0-route2), so it aims at 224 ps.
 ECO_TOP_FROZEN ?= $(TOP_A0_RESULTS)
 ECO_TOP_WORK ?= $(BUILD)/rsc_top/eco
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/rsc_top/b0
@@ -64,7 +67,7 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_START_SPEF=$(abspath $(ECO_TOP_FROZEN))/6_final.spef \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
   ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 \
-  ECO_ESTIMATE=placement ECO_SLEW_MARGIN_PCT=15 ECO_SPLIT_MIN_LOADS=4 ECO_SKIP_BUFFERING=1 \
+  ECO_ESTIMATE=placement ECO_SLEW_MARGIN_PCT=30 ECO_SPLIT_MIN_LOADS=4 ECO_SKIP_BUFFERING=1 \
   $(ECO_ARGS)
 
 ECO_FINAL_FILES = 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef 6_final.sdc

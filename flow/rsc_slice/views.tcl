@@ -37,6 +37,58 @@ if {[info exists ::env(VIEWS_DIR)]} {
 }
 write_timing_model -library_name rsc_slice_$corner -cell_name rsc_slice $views/rsc_slice_$corner.lib
 
+# Hold the slice's inputs to the standard cells' slew limit
+# write_timing_model states no slew limit, and its setup and hold checks are scalars made with an ideal driver, so
+# the top held no slice input to a limit and its timing could not see what a slow edge costs behind the pin. Flat,
+# buffers behind the slice pins of run top-a0-close4 saw up to 1,072 ps, and a scan input missed setup by 7.8 ps
+# where the top alone read +96.6 ps. The slice takes every input into a buffer, so each input now carries the limit
+# that the corner's buffer library states (default_max_transition), which the top's repair and sign-off then hold.
+proc cell_slew_limit {files} {
+  set limits {}
+  foreach file $files {
+    if {![string match asap7sc7p5t_INVBUF_* [file tail $file]]} continue
+    set chan [open $file rb]
+    if {[string match *.gz $file]} {
+      zlib push gunzip $chan
+    }
+    set head [read $chan 20000]
+    close $chan
+    if {![regexp {time_unit\s*:\s*"?1ps"?} $head]} {
+      error "views: $file does not state its times in ps"
+    }
+    if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $head -> limit]} {
+      lappend limits $limit
+    }
+  }
+  set limits [lsort -unique -real $limits]
+  if {[llength $limits] != 1} {
+    error "views: expected one default_max_transition in the buffer libraries, found {$limits}"
+  }
+  return [lindex $limits 0]
+}
+
+proc limit_input_slew {lib limit} {
+  set chan [open $lib r]
+  set text [read $chan]
+  close $chan
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "views: $lib does not state its times in ps"
+  }
+  set pins [regsub -all {\n( *)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : $limit;" text]
+  set headers [regsub {^(library \([^)]*\) \{\n)} $text "\\1  default_max_transition : $limit;\n" text]
+  if {$pins == 0 || $headers != 1} {
+    error "views: $lib has $pins input pins and $headers library headers"
+  }
+  set chan [open $lib w]
+  puts -nonewline $chan $text
+  close $chan
+  return $pins
+}
+
+set slew_limit [cell_slew_limit $::env([string toupper $corner]_LIB_FILES)]
+set limited [limit_input_slew $views/rsc_slice_$corner.lib $slew_limit]
+puts "views: $limited input pins held to $slew_limit ps"
+
 # State the registers' mean clock arrival behind the clock pin, which the top balances against
 # The view's clock tree paths span the earliest to the latest clock sink, and their mean read 164.7 ps on the A0
 # slice, whose registers see 219.8 ps on average (run slice-a0-route3).
