@@ -95,6 +95,39 @@ proc eco::electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Repair slew and capacitance around broken global routes
+# repair_design builds each net's tree from its global route and stops with RSZ-0074 where that route, made afresh
+# on the routed database, misses a pin (B0 round of the top on run top-a0-close4). Such a net is set dont_touch and
+# the repair starts again, up to a limit. The nets left out are returned, and sign-off judges them as extracted.
+proc eco::repair_design {options limit} {
+  set broken {}
+  set nets {}
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {log_cmd repair_design {*}$options} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $output -> name]} {
+      error $message
+    }
+    if {$name in $broken || [llength $broken] >= $limit} {
+      error "eco: repair_design stopped on the broken global route of $name, after [llength $broken] nets left out"
+    }
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name"
+    }
+    lappend broken $name
+    lappend nets $net
+    set_dont_touch $net
+    puts "eco: net $name left out of repair_design, its global route misses a pin"
+  }
+  puts "eco: [llength $broken] nets left out of repair_design {$broken}"
+  return $nets
+}
+
 # Failing endpoints with their slack, setup and hold
 proc eco::write_endpoints {file_name} {
   set out [open $file_name w]

@@ -188,8 +188,11 @@ foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $clock_cells]
 }
 if {[eco::electrical_violations]} {
   set_dont_touch $gate_nets
-  log_cmd repair_design {*}$design_options
+  set broken_nets [eco::repair_design $design_options 20]
   unset_dont_touch $gate_nets
+  if {[llength $broken_nets]} {
+    unset_dont_touch $broken_nets
+  }
   eco::report_timing design_repaired
   report_check_types -max_slew -violators
 

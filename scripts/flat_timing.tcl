@@ -137,6 +137,16 @@ if {$hold < 0} {
   lappend failures [format "hold slack %.1f ps" $hold]
 }
 
+# Check slew at every pin
+# Each level's sign-off holds its own pins to their limits, yet the buffers that take a slice's inputs see the top's
+# wires, which only the flat design joins to them.
+set slew_violations [sta::max_slew_violation_count]
+puts "flat: $mode $slew_violations pins over their slew limit"
+if {$slew_violations} {
+  report_check_types -max_slew -violators -digits 1
+  lappend failures "$slew_violations pins over their slew limit"
+}
+
 # Latest rising arrival of the core clock over some pins at one corner, in seconds
 proc latest_arrival {pins corner} {
   set latest ""
