@@ -1,5 +1,7 @@
 # Slice timing view and abstract, one corner a session
 
+source [file join [file dirname [info script]] .. lib slew_limit.tcl]
+
 # Load one corner
 # With several corners in one session every view got the slow clock-to-output, so each corner has a
 # session of its own.
@@ -43,30 +45,6 @@ write_timing_model -library_name rsc_slice_$corner -cell_name rsc_slice $views/r
 # buffers behind the slice pins of run top-a0-close4 saw up to 1,072 ps, and a scan input missed setup by 7.8 ps
 # where the top alone read +96.6 ps. The slice takes every input into a buffer, so each input now carries the limit
 # that the corner's buffer library states (default_max_transition), which the top's repair and sign-off then hold.
-proc cell_slew_limit {files} {
-  set limits {}
-  foreach file $files {
-    if {![string match asap7sc7p5t_INVBUF_* [file tail $file]]} continue
-    set chan [open $file rb]
-    if {[string match *.gz $file]} {
-      zlib push gunzip $chan
-    }
-    set head [read $chan 20000]
-    close $chan
-    if {![regexp {time_unit\s*:\s*"?1ps"?} $head]} {
-      error "views: $file does not state its times in ps"
-    }
-    if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $head -> limit]} {
-      lappend limits $limit
-    }
-  }
-  set limits [lsort -unique -real $limits]
-  if {[llength $limits] != 1} {
-    error "views: expected one default_max_transition in the buffer libraries, found {$limits}"
-  }
-  return [lindex $limits 0]
-}
-
 proc limit_input_slew {lib limit} {
   set chan [open $lib r]
   set text [read $chan]
@@ -85,7 +63,7 @@ proc limit_input_slew {lib limit} {
   return $pins
 }
 
-set slew_limit [cell_slew_limit $::env([string toupper $corner]_LIB_FILES)]
+set slew_limit [slew_limit::buffers $::env([string toupper $corner]_LIB_FILES)]
 set limited [limit_input_slew $views/rsc_slice_$corner.lib $slew_limit]
 puts "views: $limited input pins held to $slew_limit ps"
 
