@@ -95,37 +95,46 @@ proc eco::electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# Repair slew and capacitance around broken global routes
-# repair_design builds each net's tree from its global route and stops with RSZ-0074 where that route, made afresh
-# on the routed database, misses a pin (B0 round of the top on run top-a0-close4). Such a net is set dont_touch and
-# the repair starts again, up to a limit. The nets left out are returned, and sign-off judges them as extracted.
-proc eco::repair_design {options limit} {
-  set broken {}
-  set nets {}
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {log_cmd repair_design {*}$options} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
+# Hold every net that meets its limits out of repair_design
+# repair_design builds a tree from the global route of every net that it reaches, and on the top of run
+# top-a0-close4 the route of one net within a single routing cell reached one of its two loads (RSZ-0074), on the
+# database's guides and after a fresh global route alike. A design-wide slew limit at the repair's margin names the
+# nets that the repair has to see, with those that miss a capacitance limit, and every other net that is not already
+# dont_touch is set so until the repair is done. The limit is then lifted above every cell's own.
+proc eco::hold_clean_nets {slew_limit} {
+  set_max_transition $slew_limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set listing [sta::redirect_string_end]
+  set_max_transition 1e6 [current_design]
+  set repair [dict create]
+  foreach line [split $listing "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} continue
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set pin [sta::find_pin $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      set net_name [[$bterm getNet] getName]
+    } elseif {$pin ne "NULL" && $pin ne "" && [$pin net] ne "NULL" && [$pin net] ne ""} {
+      set net_name [get_full_name [$pin net]]
+    } else {
+      error "eco: no net for $name in the slew and capacitance report"
     }
-    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $output -> name]} {
-      error $message
-    }
-    if {$name in $broken || [llength $broken] >= $limit} {
-      error "eco: repair_design stopped on the broken global route of $name, after [llength $broken] nets left out"
-    }
-    set net [sta::find_net $name]
-    if {$net eq "NULL"} {
-      error "eco: no net $name"
-    }
-    lappend broken $name
-    lappend nets $net
-    set_dont_touch $net
-    puts "eco: net $name left out of repair_design, its global route misses a pin"
+    dict set repair $net_name 1
   }
-  puts "eco: [llength $broken] nets left out of repair_design {$broken}"
-  return $nets
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $repair [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "eco: [dict size $repair] nets left to repair_design below $slew_limit ps, [llength $held] held"
+  return $held
+}
+
+proc eco::release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
 }
 
 # Failing endpoints with their slack, setup and hold

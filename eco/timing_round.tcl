@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] .. flow lib slew_limit.tcl]
 
 set period $::env(ECO_PERIOD_PS)
 set touch_limit $::env(ECO_TOUCH_LIMIT_PCT)
@@ -188,13 +189,29 @@ foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $clock_cells]
 }
 if {[eco::electrical_violations]} {
   set_dont_touch $gate_nets
-  set broken_nets [eco::repair_design $design_options 20]
-  unset_dont_touch $gate_nets
-  if {[llength $broken_nets]} {
-    unset_dont_touch $broken_nets
+  set margin 0
+  if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN_PCT]} {
+    set margin $::env(ECO_SLEW_MARGIN_PCT)
   }
+  set slew_target [expr {[slew_limit::buffers $::env(SLOW_LIB_FILES)] * (1.0 - $margin / 100.0)}]
+  set held_nets [eco::hold_clean_nets $slew_target]
+  log_cmd repair_design {*}$design_options
+  eco::release_nets $held_nets
   eco::report_timing design_repaired
   report_check_types -max_slew -violators
+
+  # Cut the long nets that are still too slow
+  # On the B0 round of the top, repair_design left six slice inputs of the broadcast stream nets, which run 500 um
+  # along the four slices, up to 622 ps on its own estimates. A second pass on those nets alone bounds their wire
+  # length, since a 400 um net on the lower layers reached 1,072 ps from a strong driver (run top-a0-close4).
+  if {[env_var_exists_and_non_empty ECO_LONG_WIRE_UM] && [sta::max_slew_violation_count]} {
+    set held_nets [eco::hold_clean_nets $slew_target]
+    log_cmd repair_design {*}$design_options -max_wire_length $::env(ECO_LONG_WIRE_UM)
+    eco::release_nets $held_nets
+    eco::report_timing long_wires_cut
+    report_check_types -max_slew -violators
+  }
+  unset_dont_touch $gate_nets
 
   # Split the nets whose loads are still too slow
   # repair_design left 30 loads of one net of 73 loads up to 14 ps over the limit on the routed slice of run
