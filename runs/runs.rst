@@ -107,6 +107,17 @@ table.
      - 46,878
      - 53.7%
      - Slice A0 route 4
+   * - slice-a0-rebuild1
+     - rsc_slice
+     - final, extracted, closing round (A0 database), views
+     - +6.1
+     - 0
+     - +8.1
+     - 0
+     - 0 router violations
+     - 46,878
+     - 53.7%
+     - Slice A0 rebuild 1
    * - top-a0-route3
      - rsc_top
      - final, extracted (early slice views for placement, tree and route; final views for the finish)

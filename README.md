@@ -11,22 +11,28 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 
 ![Routed top, A0 (run top-a0-close4)](runs/top-a0-close4-routed.png)
 
-**State: A0 signed off at both levels; B0 signed off for the slice only.** The slice is signed off at A0:
-`signoff run signoff/rsc_slice.toml --record` gives SIGNOFF PASS rsc_slice-a0 on the closed A0 slice of run
-slice-a0-route4 (setup +6.1 ps, hold +8.1 ps). Its B0 rounds (run slice-b0-run3) reach +33.9 ps of setup and
-+10.0 ps of hold at 1111 ps after extraction, and `signoff run signoff/rsc_slice.toml -D variant=b0 --record` gives
-SIGNOFF PASS rsc_slice-b0 (1.28% of cells touched). The top is signed off at A0: `signoff run signoff/rsc_top.toml
---record` gives SIGNOFF PASS rsc_top-a0 on the second closing round of run top-a0-close4 (setup +27.8 ps, hold
-+8.9 ps, drop 1.065%, DRC and LVS clean), which is the frozen A0 top. Flat timing of that top with the A0 slice
-meets skew (85.1 ps slow, 94.1 ps fast) and insertion (558.8 ps) and passes in shift mode, but reads -7.8 ps of
-functional setup on two scan inputs into slice 3 that the top's own sign-off reads at +96.6 and +164.9 ps (open).
-B0 of the top has not been run on that database (open).
+**State: the slice is closed at A0 and B0; the A0 top is open again and is being built anew, and B0 of the top
+is open.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml --record` gives SIGNOFF PASS
+rsc_slice-a0 on the closed A0 slice of run slice-a0-route4 (setup +6.1 ps, hold +8.1 ps). Its B0 rounds (run
+slice-b0-run3) reach +33.9 ps of setup and +10.0 ps of hold at 1111 ps after extraction, and `signoff run
+signoff/rsc_slice.toml -D variant=b0 --record` gives SIGNOFF PASS rsc_slice-b0 (1.28% of cells touched). The top
+was signed off at A0: `signoff run signoff/rsc_top.toml --record` gave SIGNOFF PASS rsc_top-a0 on the second closing
+round of run top-a0-close4 (setup +27.8 ps, hold +8.9 ps, drop 1.065%, DRC and LVS clean), but against slice views
+that gave the slice's inputs no slew limit. The views of commit `ffff49c` on give each input the buffer library's
+320 ps, and against them that top fails electrical on 342 slice pins at the slow corner, worst 1.089 ns at
+`u_slice3/scan_in[5]` (open). Flat timing, which checks slew since commit `de7bc31`, fails on 381 pins of that top
+with its slice and reads -7.8 ps of functional setup on two scan inputs into slice 3 (open). The databases of these
+runs went with their machine. The slice built again from commit `8c7b2ed` with the closing round of `9132ec2` (run
+slice-a0-rebuild1) matches slice-a0-route4 in every figure compared: 46,868 cells at the closing round, which adds
+the same 18 cells, clock insertion of 178.5, 139.6 and 119.7 ps at the three corners, and -31.9 ps at 1111 ps before
+B0. The top is being built anew from committed files with the limited views (run top-a0-rebuild1, open); B0 of the
+top waits for it (open).
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
 committed at `ec3cbac`, the B0 slice figures from `ffa63f4` with the round script of `769bc5c`, the top's from
-`d825403` (route 3), `83c2b43` (closing round 3) and `b1e1dae` (closing round 4), and the flat figures from the
-flat script of this README's commit.
+`d825403` (route 3), `83c2b43` (closing round 3) and `b1e1dae` (closing round 4), the flat figures from the flat
+script of `29bdf7e`, and the flat slew count from that of `de7bc31`.
 
 ## Targets and results
 
@@ -47,9 +53,9 @@ flat script of this README's commit.
 | SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 18,794 | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close4 |
 | Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close4 |
 | Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close4 |
-| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched; top not run on the frozen A0 top of top-a0-close4 (**open**) | slice-b0-run3, rsc_slice-b0 sign-off |
-| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +27.8 ps (func, SS), hold +8.9 ps (FF), no slew miss | sign-off of top-a0-close4 |
-| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | skew 85.1 ps slow and 94.1 ps fast, insertion 558.8 ps slow; func hold +8.1 ps, shift setup +4,045.1 ps and hold +8.1 ps; func setup -7.8 ps and -7.3 ps from `scan_in[31]` and `scan_in[33]` into slice 3 (**open**); slice pins 335 to 342 ps slow against the plan's 290 ps | `make top-flat-timing` on top-a0-close4 and slice-a0-route4 |
+| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched; the top's round on top-a0-close4 was cut off with its machine, and the top waits for its A0 rebuild (**open**) | slice-b0-run3, rsc_slice-b0 sign-off |
+| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +27.8 ps (func, SS), hold +8.9 ps (FF), no slew miss against slice views without input slew limits; against the views of `ffff49c` 342 slice pins over 0.32 ns at SS, worst 1.089 ns (**open**) | sign-off of top-a0-close4; `signoff run --only electrical` on it |
+| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | skew 85.1 ps slow and 94.1 ps fast, insertion 558.8 ps slow; func hold +8.1 ps, shift setup +4,045.1 ps and hold +8.1 ps; func setup -7.8 ps and -7.3 ps from `scan_in[31]` and `scan_in[33]` into slice 3 (**open**); 381 pins over their slew limit in both modes, 344 of them slice input buffers (**open**); slice pins 335 to 342 ps slow against the plan's 290 ps | `make top-flat-timing` on top-a0-close4 and slice-a0-route4 |
 | Idle power | at most 15% of the workload | 3.2% (standard cells 2.17 of 67.29 mW, every pin annotated) | `make check-idle-power` on top-a0-close4 and slice-a0-route4, extracted |
 | Top static IR drop, DRC, LVS | 1.4% top share; clean | drop 1.065% (7.46 mV); DRC and LVS pass | sign-off of top-a0-close4 |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
@@ -85,7 +91,11 @@ flat script of this README's commit.
   `scan_in[3]` net, and the functional mode reads -7.8 ps of setup from `scan_in[31]` (run top-a0-close4) where the
   top's sign-off reads +96.6 ps. The path carries scan data, which the flops take only in shift mode (+4,045.1 ps);
   no exception is written for it. An input buffer at each slice port, or stronger repeaters at the top, would
-  close it.
+  close it. The views of commit `ffff49c` on hold each slice input to 320 ps of slew, so that the top's own repair
+  sees those nets, but their setup and hold checks stay scalar, taken with an ideal driver.
+- The slice's output model reads its outputs faster than the flat design: 37 of the top's queue flops behind slice
+  outputs read near 344 ps of slew flat and 213.8 to 313 ps in the top alone (run top-a0-close4), so the top's own
+  sign-off can pass a slew that flat timing fails.
 - The router's iterations run over the whole die in every closing round: 2 h 00 min for 580 changed nets on 6
   threads (run top-a0-close1), 55 min for 187 on 12 (run top-a0-close3), 73 min for 40 on 8 (run top-a0-close4).
 - The timing rounds set the clock network dont_touch and clear it before fill and global_connect, which skips
@@ -94,7 +104,9 @@ flat script of this README's commit.
   stopped on a partial global route (RSZ-0074); a path that only a buffer would mend stays open.
 - The slice's closing round needed two mends on the rebuilt slice: placement estimates where a global route was
   partial (RSZ-0074), and a split of slow loads that repair_design left over the slew limit. The top's closing
-  round uses placement estimates too, after the same stop in repair_design.
+  round uses placement estimates too, after the same stop in repair_design. On the top's B0 round the stop came on
+  a net that met its limits, with the database's guides and after a fresh global route alike, so since commit
+  `9132ec2` every round holds the nets within their limits dont_touch while repair_design runs.
 - A scan input is timed in the functional mode against the mean clock arrival of the design being timed, so the
   flat check, whose mean includes the slices' registers, reads port paths differently from the top's own sign-off.
 
