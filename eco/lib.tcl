@@ -356,7 +356,11 @@ proc eco::split_slow_loads {master min_loads} {
     set x 0.0
     set y 0.0
     foreach pin $pins {
-      set iterm [$block findITerm [get_full_name $pin]]
+      # The timer's name of a pin escapes the brackets of a flattened instance name, which findITerm does not take
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "eco: no instance pin for [get_full_name $pin]"
+      }
       set box [$iterm getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
