@@ -118,6 +118,17 @@ table.
      - 46,878
      - 53.7%
      - Slice A0 rebuild 1
+   * - top-a0-rebuild1
+     - rsc_top
+     - final (base), closing round stopped in its route
+     - +9.1 (extracted, before the round)
+     - 0
+     - -1.2
+     - 0
+     - 0 router violations at route; 1,254 left by the closing round
+     - 19,323
+     - not read
+     - Top A0 rebuild 1
    * - top-a0-route3
      - rsc_top
      - final, extracted (early slice views for placement, tree and route; final views for the finish)

@@ -62,3 +62,29 @@ The views hold each of the 155 input pins to 320 ps:
 
 The clock step of the top's closing rounds takes a slice's window behind its pin from flat timing of route 4 (136 to
 216 ps slow, 85 to 156 ps fast). They were not measured again on this build, whose views give the same insertion.
+
+B0 rounds
+---------
+
+``make slice-b0 THREADS=6`` at commit ``9132ec2`` on this slice repeated run slice-b0-run3's figures: round 1 added
+14 cells and resized 222 (0.59% of 46,878 with the moves), +18.3 ps after extraction; round 2 added 3 and resized 307
+(0.75% of 46,892), and the final report reads +33.9 ps of setup and +10.0 ps of hold at 1111 ps, 46,895 cells, SLVT
+14.1%, with the 249 endpoints that failed on the frozen slice all passing. Neither round met an electrical miss, so
+the held-nets repair of ``9132ec2`` did not run in them.
+
+Sign-off
+--------
+
+``signoff run signoff/rsc_slice.toml -j 3`` on this build (record check against runs/signoff.csv, not renewed):
+
+::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS rsc_slice-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+``signoff run signoff/rsc_slice.toml -D variant=b0 -j 6`` on its B0 rounds:
+
+::
+
+   figures: ... power_mw=41.84 period_ns=1.111 setup_slack_ns=0.03391 hold_slack_ns=0.010021 ... eco_touched_pct=1.2795
+   SIGNOFF PASS rsc_slice-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults

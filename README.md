@@ -25,8 +25,11 @@ with its slice and reads -7.8 ps of functional setup on two scan inputs into sli
 runs went with their machine. The slice built again from commit `8c7b2ed` with the closing round of `9132ec2` (run
 slice-a0-rebuild1) matches slice-a0-route4 in every figure compared: 46,868 cells at the closing round, which adds
 the same 18 cells, clock insertion of 178.5, 139.6 and 119.7 ps at the three corners, and -31.9 ps at 1111 ps before
-B0. The top is being built anew from committed files with the limited views (run top-a0-rebuild1, open); B0 of the
-top waits for it (open).
+B0, and `signoff run` gives SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 on it again (its B0 rounds repeat
+slice-b0-run3: +33.9 ps and +10.0 ps at 1111 ps). The top built anew from commit `9132ec2` on those limited views
+(run top-a0-rebuild1) routed with no violation, but its closing round, after a mend at `5348853`, left 1,254 router
+violations after 64 iterations, mostly M1 and M2 spacing within about 60 um beside clock nets, and stopped: the A0
+top is open and not signed off, and B0 of the top waits for it (open).
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
