@@ -46,3 +46,7 @@ spacing on M1 and M2, most of them within x 300 to 360 um and y 180 to 200 um; a
 lists first are the clock nets ``clknet_0__14228_`` (against VSS) and ``clknet_0__14230_`` (against signal nets).
 That region and those nets have not been read further: whether the clock step's new buffers or the split buffer
 were placed where the router cannot reach their pins is open. The A0 top of this build is therefore not closed.
+The round writes no database when its route fails, so only the log and ``eco_drc.rpt`` are left of it.
+
+The picture ``top-a0-rebuild1-routed.png`` shows the routed top of this build before the closing round
+(``6_final.odb`` of the base variant), drawn by ``flow/rsc_top/image.tcl`` with ``IMAGE_VIEW=all``.

@@ -11,8 +11,10 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 
 ![Routed top, A0 (run top-a0-close4)](runs/top-a0-close4-routed.png)
 
-**State: the slice is closed at A0 and B0; the A0 top is open again and is being built anew, and B0 of the top
-is open.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml --record` gives SIGNOFF PASS
+![Routed top built anew, before its closing round (run top-a0-rebuild1)](runs/top-a0-rebuild1-routed.png)
+
+**State: the slice is closed at A0 and B0; the A0 top is open (built anew, its closing round stopped in its
+route), and B0 of the top is open.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml --record` gives SIGNOFF PASS
 rsc_slice-a0 on the closed A0 slice of run slice-a0-route4 (setup +6.1 ps, hold +8.1 ps). Its B0 rounds (run
 slice-b0-run3) reach +33.9 ps of setup and +10.0 ps of hold at 1111 ps after extraction, and `signoff run
 signoff/rsc_slice.toml -D variant=b0 --record` gives SIGNOFF PASS rsc_slice-b0 (1.28% of cells touched). The top
@@ -56,7 +58,7 @@ script of `29bdf7e`, and the flat slew count from that of `de7bc31`.
 | SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 18,794 | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close4 |
 | Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close4 |
 | Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close4 |
-| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched; the top's round on top-a0-close4 was cut off with its machine, and the top waits for its A0 rebuild (**open**) | slice-b0-run3, rsc_slice-b0 sign-off |
+| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched; the top's round on top-a0-close4 was cut off with its machine, and the top waits for an A0 top closed again (**open**; run top-a0-rebuild1's closing round stopped in its route) | slice-b0-run3, rsc_slice-b0 sign-off |
 | Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +27.8 ps (func, SS), hold +8.9 ps (FF), no slew miss against slice views without input slew limits; against the views of `ffff49c` 342 slice pins over 0.32 ns at SS, worst 1.089 ns (**open**) | sign-off of top-a0-close4; `signoff run --only electrical` on it |
 | Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | skew 85.1 ps slow and 94.1 ps fast, insertion 558.8 ps slow; func hold +8.1 ps, shift setup +4,045.1 ps and hold +8.1 ps; func setup -7.8 ps and -7.3 ps from `scan_in[31]` and `scan_in[33]` into slice 3 (**open**); 381 pins over their slew limit in both modes, 344 of them slice input buffers (**open**); slice pins 335 to 342 ps slow against the plan's 290 ps | `make top-flat-timing` on top-a0-close4 and slice-a0-route4 |
 | Idle power | at most 15% of the workload | 3.2% (standard cells 2.17 of 67.29 mW, every pin annotated) | `make check-idle-power` on top-a0-close4 and slice-a0-route4, extracted |
