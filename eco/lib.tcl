@@ -252,10 +252,14 @@ proc eco::destroy_wires {nets} {
 # Detailed route, retried where the router finds a pin without access
 # A rerouted neighbour can take the last access point of a pin whose net was not touched, which
 # stops the router (DRT-1231). The nets of those pins lose their wires too, and the router runs again.
-proc eco::route {drc_file} {
+proc eco::route {drc_file {failed_db ""}} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set route [list ::detailed_route -output_drc $drc_file -verbose 1]
+    # ECO_ROUTE_END_ITER ends the router's search early, to read a route that does not converge
+    if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+      lappend route -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+    }
     set failed [catch {tee -variable output $route} message]
     if {!$failed} break
     set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
@@ -279,6 +283,10 @@ proc eco::route {drc_file} {
   }
   puts "eco: detailed route left $violations violations"
   if {$violations} {
+    if {$failed_db ne ""} {
+      write_db $failed_db
+      puts "eco: the routed database with its violations written to $failed_db"
+    }
     error "eco: detailed route left $violations violations"
   }
 }

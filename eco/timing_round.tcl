@@ -267,7 +267,11 @@ foreach name $clock_window_nets {
 puts "eco: [llength $nets] nets rerouted"
 eco::destroy_wires $nets
 log_cmd global_route -end_incremental
-eco::route $reports/eco_drc.rpt
+# The database before the detailed route, and the route's own result if it fails, stay for reading the markers
+# against the placement: the top's closing round of run top-a0-rebuild1 stopped with 1,254 router violations and
+# left nothing to read them against.
+write_db $results/5_preroute.odb
+eco::route $reports/eco_drc.rpt $results/5_route_failed.odb
 eco::check_routed
 
 # Fill and connect the supplies
