@@ -118,6 +118,39 @@ table.
      - 46,878
      - 53.7%
      - Slice A0 rebuild 1
+   * - slice-a0-rebuild2
+     - rsc_slice
+     - final, extracted, closing round (A0 database), views
+     - +6.5 (round's estimates)
+     - 0
+     - +8.1 (round's estimates)
+     - 0
+     - 0 router violations
+     - 46,868 at the closing round, 18 added
+     - not read
+     - Slice A0 rebuild 2
+   * - top-a0-early1
+     - rsc_top
+     - final (base, on views from the slice's global route), closing round in its route when recorded
+     - +24.6 (extracted, before the round)
+     - 0
+     - -1.2
+     - 0
+     - 0 router violations at route; 493 after the round's first router pass
+     - 19,195
+     - not read
+     - Top A0 rebuild 2
+   * - top-a0-rebuild2
+     - rsc_top
+     - final (base), closing round running when recorded
+     - +9.1 (extracted, before the round)
+     - 0
+     - -1.2
+     - 0
+     - 0 router violations at route
+     - 19,323
+     - not read
+     - Top A0 rebuild 2
    * - top-a0-rebuild1
      - rsc_top
      - final (base), closing round stopped in its route

@@ -31,7 +31,14 @@ B0, and `signoff run` gives SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 on it aga
 slice-b0-run3: +33.9 ps and +10.0 ps at 1111 ps). The top built anew from commit `9132ec2` on those limited views
 (run top-a0-rebuild1) routed with no violation, but its closing round, after a mend at `5348853`, left 1,254 router
 violations after 64 iterations, mostly M1 and M2 spacing within about 60 um beside clock nets, and stopped: the A0
-top is open and not signed off, and B0 of the top waits for it (open).
+top is open and not signed off, and B0 of the top waits for it (open). On a third machine, at commit `a9bc5c3`,
+the slice was built again (run slice-a0-rebuild2) with the same figures, and the top on its views (run
+top-a0-rebuild2) again routed clean and read the same figures up to its closing round (+9.1 ps of setup, -1.2 ps of
+hold at 4 endpoints before the round); that round's route had not ended when these records were written, since an
+iteration of it takes 20 to 25 minutes on that machine. A diagnostic top on the slice's early views (run
+top-a0-early1) places the region where rebuild 1's route stalled in the north band's cluster of 67 clock gates with
+their trees around `clock_north`, where the round changes the chain ahead of that root and adds hold buffers; the
+cause is not proven (record "Top A0 rebuild 2"). `signoff run` was not run in that session.
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
