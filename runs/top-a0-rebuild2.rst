@@ -52,3 +52,29 @@ was read there with a short OpenROAD script (not committed; its listing is summa
 This places the stall in the north band's clock-gate cluster, where the round changes the chain ahead of the band's
 root and puts hold buffers among the gated trees, whose wires the router then has to rip up and route again. It does
 not prove the cause: the markers of this build's rounds were not read, since neither round reached the end of its route.
+
+Markers of the round's route on top-a0-early1
+---------------------------------------------
+
+Its round was stopped, and its ``5_preroute.odb`` routed again by ``detailed_route -droute_end_iter 2
+-drc_report_iter_step 1`` in a scratch session on 6 threads, to read the markers after the router's second pass (463
+violations, after 493 in the first):
+
+::
+
+   463 markers
+   [('Metal Spacing', 454), ('Short', 9)]
+   [(('Metal Spacing', 'M2'), 322), (('Metal Spacing', 'M1'), 132), (('Short', 'M2'), 9)]
+   bins [((320, 190), 40), ((340, 190), 32), ((330, 180), 30), ((320, 180), 29), ((310, 190), 26), ...]
+   nets [('net:VDD', 188), ('net:VSS', 178), ('net:clknet_0__14252_', 12), ('net:clknet_0__14229_', 6), ...,
+         ('net:clknet_0_clock_north_net', 6), ...]
+
+Most markers are M1 and M2 spacing between the power rails and the gated clock nets, the nets that carry the tree's
+non-default rule (``clknet_0_*`` and the gates' outputs ``_142*_``), within x 300 to 350 um and y 180 to 200 um: the
+clock-gate cluster above. Those nets are not among the round's rerouted nets, and the base route ended with no
+violation, so the router reads spacing misses on wires that it had left clean once they are loaded from the database
+with their rule. The 9 shorts lie elsewhere, three of them between the slice pin nets of the clock step
+(``balance_pin_0_13935_net``, ``eco_clock_2_net``, ``eco_clock_3_net``) and signal wires near x 258 um, y 161 um.
+The round on top-a0-rebuild2 also lost one pass: 14 minutes into its first, the router stopped on a queue flop's pin
+without access (``DRT-1231``, ``u_merge.g_slice[0].u_queue.entry[3][47]``, beside the load split's buffer), and
+started again after that net lost its wires, to read 823 violations after that pass.
