@@ -252,14 +252,15 @@ proc eco::destroy_wires {nets} {
 # Detailed route, retried where the router finds a pin without access
 # A rerouted neighbour can take the last access point of a pin whose net was not touched, which
 # stops the router (DRT-1231). The nets of those pins lose their wires too, and the router runs again.
-proc eco::route {drc_file {failed_db ""}} {
+# end_iter, if given, ends the router's search early, to read a route that does not converge; failed_db, if given,
+# receives the routed database when violations are left.
+proc eco::route {drc_file {failed_db ""} {end_iter ""}} {
   set block [ord::get_db_block]
+  set route [list ::detailed_route -output_drc $drc_file -verbose 1]
+  if {$end_iter ne ""} {
+    lappend route -droute_end_iter $end_iter
+  }
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set route [list ::detailed_route -output_drc $drc_file -verbose 1]
-    # ECO_ROUTE_END_ITER ends the router's search early, to read a route that does not converge
-    if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
-      lappend route -droute_end_iter $::env(ECO_ROUTE_END_ITER)
-    }
     set failed [catch {tee -variable output $route} message]
     if {!$failed} break
     set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]

@@ -270,8 +270,13 @@ log_cmd global_route -end_incremental
 # The database before the detailed route, and the route's own result if it fails, stay for reading the markers
 # against the placement: the top's closing round of run top-a0-rebuild1 stopped with 1,254 router violations and
 # left nothing to read them against.
+# ECO_ROUTE_END_ITER caps the router's iterations for such a reading.
 write_db $results/5_preroute.odb
-eco::route $reports/eco_drc.rpt $results/5_route_failed.odb
+set end_iter ""
+if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITER]} {
+  set end_iter $::env(ECO_ROUTE_END_ITER)
+}
+eco::route $reports/eco_drc.rpt $results/5_route_failed.odb $end_iter
 eco::check_routed
 
 # Fill and connect the supplies

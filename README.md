@@ -37,9 +37,9 @@ top-a0-rebuild2) again routed clean and read the same figures up to its closing 
 hold at 4 endpoints before the round); that round's route had not ended when these records were written, since an
 iteration of it takes 20 to 25 minutes on that machine. A diagnostic top on the slice's early views (run
 top-a0-early1) places the region where rebuild 1's route stalled in the north band's cluster of 67 clock gates with
-their trees around `clock_north`, where the round changes the chain ahead of that root and adds hold buffers, and most of
-the router's markers there are spacing between the power rails and the gated clock nets with the tree's non-default
-rule; the cause is not proven (record "Top A0 rebuild 2"). `signoff run` was not run in that session.
+their trees around `clock_north`, where the round changes the chain ahead of that root and adds hold buffers, and
+most of the router's markers there are spacing between the power rails and the gated clock nets with the tree's
+non-default rule; the cause is not proven (record "Top A0 rebuild 2"). `signoff run` was not run in that session.
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
