@@ -77,4 +77,5 @@ with their rule. The 9 shorts lie elsewhere, three of them between the slice pin
 (``balance_pin_0_13935_net``, ``eco_clock_2_net``, ``eco_clock_3_net``) and signal wires near x 258 um, y 161 um.
 The round on top-a0-rebuild2 also lost one pass: 14 minutes into its first, the router stopped on a queue flop's pin
 without access (``DRT-1231``, ``u_merge.g_slice[0].u_queue.entry[3][47]``, beside the load split's buffer), and
-started again after that net lost its wires, to read 823 violations after that pass.
+started again after that net lost its wires, to read 823 violations after that pass; it was stopped there when
+the session landed, so it wrote no database.
