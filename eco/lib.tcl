@@ -249,6 +249,20 @@ proc eco::destroy_wires {nets} {
   }
 }
 
+# Take the clock tree's non-default rule off the nets that keep their wires
+# The router re-checks the wires that it reads back from the database against the rule's double spacing and marks
+# them against the power rails, where its own route had left them clean; the wires stay as they were routed.
+# Returns the number of nets whose rule was taken off.
+proc eco::clear_kept_ndr {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    incr count
+  }
+  return $count
+}
+
 # Detailed route, retried where the router finds a pin without access
 # A rerouted neighbour can take the last access point of a pin whose net was not touched, which
 # stops the router (DRT-1231). The nets of those pins lose their wires too, and the router runs again.

@@ -267,6 +267,13 @@ foreach name $clock_window_nets {
 puts "eco: [llength $nets] nets rerouted"
 eco::destroy_wires $nets
 log_cmd global_route -end_incremental
+# ECO_CLEAR_NDR=1 takes the clock tree's non-default rule off the nets that keep their wires (eco::clear_kept_ndr).
+# On the routed top of run top-a0-rebuild2, the router run again over its own unchanged route had marked 325
+# violations when it reached 60% of its first pass with the rule, and 1 without it; on that top's round it left 823
+# after its first pass with the rule and 46 without it (record "Top A0 rebuild 2").
+if {[env_var_exists_and_non_empty ECO_CLEAR_NDR] && $::env(ECO_CLEAR_NDR)} {
+  puts "eco: the non-default rule taken off [eco::clear_kept_ndr] nets that keep their wires"
+}
 # The database before the detailed route, and the route's own result if it fails, stay for reading the markers
 # against the placement: the top's closing round of run top-a0-rebuild1 stopped with 1,254 router violations and
 # left nothing to read them against.

@@ -68,6 +68,7 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
   ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 \
   ECO_ESTIMATE=placement ECO_SLEW_MARGIN_PCT=30 ECO_SPLIT_MIN_LOADS=4 ECO_SKIP_BUFFERING=1 ECO_LONG_WIRE_UM=150 \
+  ECO_CLEAR_NDR=1 \
   $(ECO_ARGS)
 
 ECO_FINAL_FILES = 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef 6_final.sdc
