@@ -266,15 +266,15 @@ proc eco::clear_kept_ndr {} {
 # Detailed route, retried where the router finds a pin without access
 # A rerouted neighbour can take the last access point of a pin whose net was not touched, which
 # stops the router (DRT-1231). The nets of those pins lose their wires too, and the router runs again.
-# end_iter, if given, ends the router's search early, to read a route that does not converge; failed_db, if given,
-# receives the routed database when violations are left.
-proc eco::route {drc_file {failed_db ""} {end_iter ""}} {
+# end_iter, if given, ends the router's search early, to read a route that does not converge.
+proc eco::route_once {drc_file end_iter} {
   set block [ord::get_db_block]
   set route [list ::detailed_route -output_drc $drc_file -verbose 1]
   if {$end_iter ne ""} {
     lappend route -droute_end_iter $end_iter
   }
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    file delete $drc_file
     set failed [catch {tee -variable output $route} message]
     if {!$failed} break
     set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
@@ -290,11 +290,49 @@ proc eco::route {drc_file {failed_db ""} {end_iter ""}} {
     puts "eco: route attempt $attempt stopped at [llength $nets] pins without access, their nets lose their wires"
     eco::destroy_wires $nets
   }
-  set violations 0
-  if {[file exists $drc_file]} {
-    set channel [open $drc_file]
-    set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
-    close $channel
+}
+
+# The router's markers in its report: the number of violations and the signal nets that they name
+proc eco::read_markers {drc_file} {
+  if {![file exists $drc_file]} {
+    return [list 0 {}]
+  }
+  set channel [open $drc_file]
+  set text [read $channel]
+  close $channel
+  set count [llength [regexp -all -inline -line {^violation type} $text]]
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco: no net $name for a marker in $drc_file" }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets $name $net
+    }
+  }
+  return [list $count [dict values $nets]]
+}
+
+# Detailed route with repair passes
+# The router's own passes can stop short of a clean route on a few shorts between a kept wire and a rerouted one: the
+# closing round of the top with the tree's rule taken off (run top-a0-close5) ended at 23 violations, 16 of them shorts,
+# after 45 iterations. Each repair pass takes the wires off every signal net that a marker names and routes again,
+# up to repairs passes; each pass's report is kept as drc_file.N.
+# failed_db, if given, receives the routed database when violations are left.
+proc eco::route {drc_file {failed_db ""} {end_iter ""} {repairs 0}} {
+  for {set pass 0} {1} {incr pass} {
+    eco::route_once $drc_file $end_iter
+    lassign [eco::read_markers $drc_file] violations nets
+    if {[file exists $drc_file]} {
+      file copy -force $drc_file $drc_file.$pass
+    }
+    puts "eco: detailed route pass $pass left $violations violations"
+    if {!$violations || $pass >= $repairs} break
+    if {![llength $nets]} { error "eco: $violations violations name no signal net to route again" }
+    puts "eco: repair pass [expr {$pass + 1}]: [llength $nets] nets named by the markers lose their wires"
+    eco::destroy_wires $nets
   }
   puts "eco: detailed route left $violations violations"
   if {$violations} {

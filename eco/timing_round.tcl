@@ -283,7 +283,12 @@ set end_iter ""
 if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITER]} {
   set end_iter $::env(ECO_ROUTE_END_ITER)
 }
-eco::route $reports/eco_drc.rpt $results/5_route_failed.odb $end_iter
+# ECO_ROUTE_REPAIRS gives the number of repair passes on the nets that the router's markers name (eco::route).
+set repairs 0
+if {[env_var_exists_and_non_empty ECO_ROUTE_REPAIRS]} {
+  set repairs $::env(ECO_ROUTE_REPAIRS)
+}
+eco::route $reports/eco_drc.rpt $results/5_route_failed.odb $end_iter $repairs
 eco::check_routed
 
 # Fill and connect the supplies

@@ -82,7 +82,9 @@ top-final: top-check-views ## Top: fill, extraction, reports and merged GDS from
 # 1,313 endpoints and added 1,356 buffers, 7.3% of the cells (run top-a0-close2, stopped before routing).
 # Before its detailed route the round takes the clock tree's non-default rule off the nets that keep their wires
 # (ECO_CLEAR_NDR): with the rule, the router marked its own clean wires in the north band's clock-gate cluster against
-# the power rails, and the rounds of runs top-a0-rebuild1 and top-a0-rebuild2 did not converge.
+# the power rails, and the rounds of runs top-a0-rebuild1 and top-a0-rebuild2 did not converge. Without the rule the
+# first round's route still stopped at 23 violations, 16 of them shorts, and rerouting the 23 nets that they name
+# ended clean after two passes (ECO_ROUTE_REPAIRS, run top-a0-close5).
 TOP_A0_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/a0
 TOP_CLOSE_ORFS = $(TOP_ORFS) \
   FLOW_VARIANT=a0 \
@@ -91,7 +93,7 @@ TOP_CLOSE_ORFS = $(TOP_ORFS) \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
   ECO_PERIOD_PS=1149 ECO_TOUCH_LIMIT_PCT=8 ECO_SLVT_LIMIT_PCT=20 \
   ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=15 ECO_SPLIT_MIN_LOADS=4 \
-  ECO_CLOCK_WINDOW="slow 136 216" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1 ECO_CLEAR_NDR=1
+  ECO_CLOCK_WINDOW="slow 136 216" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1 ECO_CLEAR_NDR=1 ECO_ROUTE_REPAIRS=2
 
 top-close: top-check-views ## Top: two closing rounds at 1149 ps on the final database, each with fill, extraction and GDS
 	rm -rf $(TOP_A0_RESULTS)
