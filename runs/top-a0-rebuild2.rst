@@ -79,3 +79,32 @@ The round on top-a0-rebuild2 also lost one pass: 14 minutes into its first, the 
 without access (``DRT-1231``, ``u_merge.g_slice[0].u_queue.entry[3][47]``, beside the load split's buffer), and
 started again after that net lost its wires, to read 823 violations after that pass; it was stopped there when
 the session landed, so it wrote no database.
+
+The router over its own route, with and without the tree's rule
+---------------------------------------------------------------
+
+Later, on the same machine, four scratch OpenROAD sessions on 6 threads each ran ``detailed_route
+-droute_end_iter 2 -drc_report_iter_step 1 -verbose 1`` on databases of top-a0-rebuild2:
+
+- A: the base route ``5_2_route.odb`` as it stands, unchanged;
+- B: the round's ``5_preroute.odb`` with ``$net setNonDefaultRule NULL`` on the 206 nets that carry the tree's rule
+  (all of them keep their wires: the round reroutes none of them);
+- A2 and B2: A and B with that rule taken off, and the net of ``u_merge.g_slice[0].u_queue.entry[3][47]``'s ``D``
+  pin (``net6217``) without its wires, as the round's retry does after ``DRT-1231``.
+
+The router's counts in its first pass:
+
+::
+
+   A   (unchanged route, rule kept)      30%: 155   50%: 325   60%: stopped, DRT-1231 on entry[3][47]/D
+   B   (round, rule off)                 30%: 14    50%: 23    60%: stopped, DRT-1231 on entry[3][47]/D
+   A2  (unchanged route, rule off)       30%: 0     60%: 1     100%: 15 (7 M2, 6 M3 and 1 M4 recheck, 1 V3 cut spacing)
+   B2  (round, rule off)                 30%: 15    60%: 24    100%: 46 (no M1 or M2 spacing); second pass 26 at 60%
+   round of top-a0-rebuild2, rule kept                       100%: 823
+
+So the router, run again over the route that it had itself ended with no violation, marks hundreds of violations
+while the rule is on the nets, and 15 once it is off; and ``DRT-1231`` on the queue flop's pin comes with the
+unchanged route too, not from the load split's buffer beside it. The rule is taken off only for the round's route
+(``ECO_CLEAR_NDR=1``, commit ``e570c7a``): the wires that the tree's route laid with double spacing stay as they are,
+and the rerouted nets, none of which carries the rule, are routed with the default rule as before. A2 and B2 were
+stopped after these readings, so that the closing round itself could use the cores.
