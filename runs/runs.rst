@@ -142,7 +142,7 @@ table.
      - Top A0 rebuild 2
    * - top-a0-rebuild2
      - rsc_top
-     - final (base), closing round running when recorded
+     - final (base); its closing round was stopped in its route, and run top-a0-close5 closed this base
      - +9.1 (extracted, before the round)
      - 0
      - -1.2
@@ -151,6 +151,39 @@ table.
      - 19,323
      - not read
      - Top A0 rebuild 2
+   * - top-a0-close5
+     - rsc_top
+     - two closing rounds on the base of top-a0-rebuild2, tree's rule off for the route, repair pass; final, extracted
+     - +9.2 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass (SIGNOFF FAIL on levels alone)
+     - 19,378
+     - not read
+     - Top A0 closing round 5
+   * - slice-b0-rebuild2
+     - rsc_slice
+     - B0, two rounds on slice-a0-rebuild2, final, extracted (1111 ps), views
+     - +33.9
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations
+     - 46,895
+     - not read
+     - Slice B0 rebuild 2
+   * - top-b0-run1
+     - rsc_top
+     - B0, one round on top-a0-close5, final, extracted (1111 ps)
+     - +24.6
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations; sign-off running when recorded
+     - 19,378
+     - not read
+     - Top B0 run 1
    * - top-a0-rebuild1
      - rsc_top
      - final (base), closing round stopped in its route

@@ -70,4 +70,5 @@ check):
    SIGNOFF PASS rsc_top-a0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup +6.0 ps (func, SS), hold +9.9 ps (FF), 18,774 placed cells, 190.78 mW, a drop of 1.065% (7.46 mV). The whole
-log is ``runs/signoff/rsc_top-a0.txt``.
+log was committed as ``runs/signoff/rsc_top-a0.txt`` at commit ``1d7d6dc``; the sign-off of run top-a0-close4
+replaced it there, and that file is now ``runs/signoff/rsc_top-a0-close4.txt``.

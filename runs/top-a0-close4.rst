@@ -87,7 +87,7 @@ check):
    SIGNOFF PASS rsc_top-a0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup +27.8 ps (func, SS), hold +8.9 ps (FF), 18,794 placed cells, 190.79 mW, a drop of 1.065% (7.46 mV). The whole
-log is ``runs/signoff/rsc_top-a0.txt``.
+log is ``runs/signoff/rsc_top-a0-close4.txt``.
 
 The project's own checks on this database (``make check-vt-top check-gating-top check-scan-top check-idle-power``):
 

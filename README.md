@@ -9,43 +9,37 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 
 ![Routed slice](runs/slice-a0-routed.png)
 
-![Routed top, A0 (run top-a0-close4)](runs/top-a0-close4-routed.png)
+![Routed top, A0 (run top-a0-close5)](runs/top-a0-close5-routed.png)
 
-![Routed top built anew, before its closing round (run top-a0-rebuild1)](runs/top-a0-rebuild1-routed.png)
-
-**State: the slice is closed at A0 and B0; the A0 top is open (built anew, its closing round stopped in its
-route), and B0 of the top is open.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml --record` gives SIGNOFF PASS
-rsc_slice-a0 on the closed A0 slice of run slice-a0-route4 (setup +6.1 ps, hold +8.1 ps). Its B0 rounds (run
-slice-b0-run3) reach +33.9 ps of setup and +10.0 ps of hold at 1111 ps after extraction, and `signoff run
-signoff/rsc_slice.toml -D variant=b0 --record` gives SIGNOFF PASS rsc_slice-b0 (1.28% of cells touched). The top
-was signed off at A0: `signoff run signoff/rsc_top.toml --record` gave SIGNOFF PASS rsc_top-a0 on the second closing
-round of run top-a0-close4 (setup +27.8 ps, hold +8.9 ps, drop 1.065%, DRC and LVS clean), but against slice views
-that gave the slice's inputs no slew limit. The views of commit `ffff49c` on give each input the buffer library's
-320 ps, and against them that top fails electrical on 342 slice pins at the slow corner, worst 1.089 ns at
-`u_slice3/scan_in[5]` (open). Flat timing, which checks slew since commit `de7bc31`, fails on 381 pins of that top
-with its slice and reads -7.8 ps of functional setup on two scan inputs into slice 3 (open). The databases of these
-runs went with their machine. The slice built again from commit `8c7b2ed` with the closing round of `9132ec2` (run
-slice-a0-rebuild1) matches slice-a0-route4 in every figure compared: 46,868 cells at the closing round, which adds
-the same 18 cells, clock insertion of 178.5, 139.6 and 119.7 ps at the three corners, and -31.9 ps at 1111 ps before
-B0, and `signoff run` gives SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 on it again (its B0 rounds repeat
-slice-b0-run3: +33.9 ps and +10.0 ps at 1111 ps). The top built anew from commit `9132ec2` on those limited views
-(run top-a0-rebuild1) routed with no violation, but its closing round, after a mend at `5348853`, left 1,254 router
-violations after 64 iterations, mostly M1 and M2 spacing within about 60 um beside clock nets, and stopped: the A0
-top is open and not signed off, and B0 of the top waits for it (open). On a third machine, at commit `a9bc5c3`,
-the slice was built again (run slice-a0-rebuild2) with the same figures, and the top on its views (run
-top-a0-rebuild2) again routed clean and read the same figures up to its closing round (+9.1 ps of setup, -1.2 ps of
-hold at 4 endpoints before the round); that round's route had not ended when these records were written, since an
-iteration of it takes 20 to 25 minutes on that machine. A diagnostic top on the slice's early views (run
-top-a0-early1) places the region where rebuild 1's route stalled in the north band's cluster of 67 clock gates with
-their trees around `clock_north`, where the round changes the chain ahead of that root and adds hold buffers, and
-most of the router's markers there are spacing between the power rails and the gated clock nets with the tree's
-non-default rule; the cause is not proven (record "Top A0 rebuild 2"). `signoff run` was not run in that session.
+**State: the slice is closed at A0 and B0; the top meets every check of its own at A0 but is not signed off,
+since the slice built for it has not yet had its own sign-off run; flat timing across the hierarchy and B0 of the top
+are open.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml
+--record` gives SIGNOFF PASS rsc_slice-a0 on the closed A0 slice of run slice-a0-route4 (setup +6.1 ps, hold
++8.1 ps), and its B0 rounds (run slice-b0-run3) give SIGNOFF PASS rsc_slice-b0 with `-D variant=b0` (+33.9 ps of
+setup and +10.0 ps of hold at 1111 ps, 1.28% of cells touched). The slice was built again twice from committed
+files, on other machines (runs slice-a0-rebuild1 and slice-a0-rebuild2, B0 rounds of slice-b0-rebuild2), with the
+same figures; sign-off was run again on rebuild 1 only. The top was built anew on those slices' views, which hold
+each slice input to the buffer library's 320 ps of slew (run top-a0-rebuild2), and its closing rounds, whose router
+had not converged in two earlier builds, now take the clock tree's non-default rule off the nets that keep their
+wires and reroute the nets that the router's markers name (commits `e570c7a` and `dca3b28`, run top-a0-close5).
+`signoff run signoff/rsc_top.toml --record` on that top gives SIGNOFF FAIL rsc_top-a0 with 28 checks passed (setup +9.2 ps, hold +10.0 ps, no
+slew miss, DRC and LVS clean) and `levels` failed: the slice of run slice-a0-rebuild2 had no full sign-off run of
+its own under `build/signoff`, so the top also counted the slices' power from their Liberty, which understates its
+drop (open; the slice's run was started after it, and the top's run has to be made again). The first of its two closing rounds
+was finished from a scratch session that ran the committed repair pass on the round's own failed database; `make
+top-close` runs the same steps in one session but has not been run end to end (record "Top A0 closing round 5").
+Flat timing of that top with its slice (`make top-flat-timing`) fails: -14.9 ps of functional setup on the
+`out_ready` port path into `u_fifo0`'s read gate, timed against the flat mean clock arrival where the top's own
+sign-off reads +13.0 ps, and 6 of the top's queue flops behind slice 3's outputs 0.3 to 3.4 ps over the 320 ps slew
+limit (open); hold, skew (84.5 ps slow, 96.0 ps fast) and insertion (532.3 ps) pass. B0 of the top: its round on that A0 top reaches +24.6 ps of setup and +10.0 ps of hold at 1111 ps after
+extraction with 0.17% of cells touched (run top-b0-run1); its sign-off was running when this was written (open).
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
 committed at `ec3cbac`, the B0 slice figures from `ffa63f4` with the round script of `769bc5c`, the top's from
-`d825403` (route 3), `83c2b43` (closing round 3) and `b1e1dae` (closing round 4), the flat figures from the flat
-script of `29bdf7e`, and the flat slew count from that of `de7bc31`.
+commit `dca3b28` (run top-a0-close5, its base top from `a9bc5c3`), the flat figures from the flat script of
+`de7bc31`. The databases of the top's earlier sign-off (run top-a0-close4, SIGNOFF PASS rsc_top-a0 against slice
+views without input slew limits) went with their machine; its records stay in `runs/`.
 
 ## Targets and results
 
@@ -63,14 +57,14 @@ script of `29bdf7e`, and the flat slew count from that of `de7bc31`.
 | Slice DRC, LVS, IR drop | clean; 0.6% drop in the slice | pass | rsc_slice-a0 sign-off (slice-a0-route4) |
 | Slice utilization | 52% | 52.2% placed, 53.7% routed | slice-a0-route4 |
 | Slice clock insertion | 270 ps budget inside the slice | 214.3 ps mean, 34 ps spread (slow, late, extracted); 218.2 ps to the latest register in flat timing | slice-a0-route4, top-a0-route3 |
-| SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 18,794 | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close4 |
+| SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 19,378, B0 0.0% | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close5, B0 from the round's report of top-b0-run1 |
 | Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close4 |
-| Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close4 |
-| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched; the top's round on top-a0-close4 was cut off with its machine, and the top waits for an A0 top closed again (**open**; run top-a0-rebuild1's closing round stopped in its route) | slice-b0-run3, rsc_slice-b0 sign-off |
-| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +27.8 ps (func, SS), hold +8.9 ps (FF), no slew miss against slice views without input slew limits; against the views of `ffff49c` 342 slice pins over 0.32 ns at SS, worst 1.089 ns (**open**) | sign-off of top-a0-close4; `signoff run --only electrical` on it |
-| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | skew 85.1 ps slow and 94.1 ps fast, insertion 558.8 ps slow; func hold +8.1 ps, shift setup +4,045.1 ps and hold +8.1 ps; func setup -7.8 ps and -7.3 ps from `scan_in[31]` and `scan_in[33]` into slice 3 (**open**); 381 pins over their slew limit in both modes, 344 of them slice input buffers (**open**); slice pins 335 to 342 ps slow against the plan's 290 ps | `make top-flat-timing` on top-a0-close4 and slice-a0-route4 |
-| Idle power | at most 15% of the workload | 3.2% (standard cells 2.17 of 67.29 mW, every pin annotated) | `make check-idle-power` on top-a0-close4 and slice-a0-route4, extracted |
-| Top static IR drop, DRC, LVS | 1.4% top share; clean | drop 1.065% (7.46 mV); DRC and LVS pass | sign-off of top-a0-close4 |
+| Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close5 |
+| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched. Top: +24.6 ps setup and +10.0 ps hold after extraction, one round of 0.17% of cells (25 resized), no slew miss; not signed off (**open**) | slice-b0-run3, rsc_slice-b0 sign-off; top-b0-run1 |
+| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +9.2 ps (func, SS), hold +10.0 ps (FF), no slew or capacitance miss against slice views that hold each input to 320 ps | sign-off of top-a0-close5 |
+| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | skew 84.5 ps slow and 96.0 ps fast, insertion 532.3 ps slow; func hold +8.1 ps, shift setup +3,643.5 ps and hold +8.1 ps; func setup -14.9 ps from `out_ready` into `u_fifo0`'s read gate, against the flat mean clock arrival (**open**); 6 queue flops behind slice 3's outputs 0.3 to 3.4 ps over 320 ps in both modes (**open**); slice pins 311.3 to 316.1 ps slow against the plan's 290 ps | `make top-flat-timing` on top-a0-close5 and slice-a0-rebuild2 |
+| Idle power | at most 15% of the workload | 3.2% (standard cells 2.17 of 67.29 mW, every pin annotated) on the earlier top; not run on top-a0-close5 | `make check-idle-power` on top-a0-close4 and slice-a0-route4, extracted |
+| Top static IR drop, DRC, LVS | 1.4% top share; clean | DRC and LVS pass; drop 0.60% (VDD) and 0.72% (VSS) in the check's log, an underestimate, since the slices counted only their Liberty power (**open**, row `rsc_top-a0:levels`); 1.065% with the slices' own power on run top-a0-close4 | sign-off of top-a0-close5 |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
 | Ordering models | no counterexample | both pass; every switched-off path gives one | `make model`, `make model-variants` |
 
@@ -108,9 +102,23 @@ script of `29bdf7e`, and the flat slew count from that of `de7bc31`.
   sees those nets, but their setup and hold checks stay scalar, taken with an ideal driver.
 - The slice's output model reads its outputs faster than the flat design: 37 of the top's queue flops behind slice
   outputs read near 344 ps of slew flat and 213.8 to 313 ps in the top alone (run top-a0-close4), so the top's own
-  sign-off can pass a slew that flat timing fails.
+  sign-off can pass a slew that flat timing fails; on top-a0-close5, 6 such flops behind slice 3 are 0.3 to 3.4 ps
+  over the limit flat.
 - The router's iterations run over the whole die in every closing round: 2 h 00 min for 580 changed nets on 6
-  threads (run top-a0-close1), 55 min for 187 on 12 (run top-a0-close3), 73 min for 40 on 8 (run top-a0-close4).
+  threads (run top-a0-close1), 73 min for 40 on 8 (run top-a0-close4), and on the slower machine of run
+  top-a0-close5 about 13 minutes a full pass on 8 threads, however few nets changed.
+- Run again over its own routed top with the clock tree's non-default rule on the nets, the router marks hundreds
+  of spacing violations between those nets and the power rails that its own route had left clean (record "Top A0
+  rebuild 2"), so the top's rounds take the rule off the nets that keep their wires before they route
+  (`ECO_CLEAR_NDR`). The rule's double spacing then binds no later route: the wires laid with it stay, but nets
+  that a round reroutes, the tree's among them, get the default spacing. The router's behaviour was measured, not
+  explained.
+- The top's first closing round still stopped at 23 router violations, shorts between the load split's net and its
+  neighbours among them, which the router's own passes did not clear; a repair pass that takes the wires off the
+  nets that the markers name cleared them (`ECO_ROUTE_REPAIRS`). That pass was run on the round's failed database in
+  a scratch session and the round finished from it; `make top-close` now runs it in the round itself but has not
+  been run end to end. The B0 round's router read 561 violations after its first pass on the closed A0 top, then 8,
+  1 and 0; that first count was not looked into.
 - The timing rounds set the clock network dont_touch and clear it before fill and global_connect, which skips
   dont_touch cells (ODB-0383); `eco/connect_supplies.tcl` still checks every supply pin after the top's rounds.
 - The B0 rounds repair setup by sizing and Vt alone (`ECO_SKIP_BUFFERING`), since rebuffering on the routed slice
