@@ -23,3 +23,10 @@ Every figure read matches rebuild 1 and route 4:
    views: 6280 registers, mean clock arrival 119.7 ps at the fast corner
 
 ``signoff run`` was not run on this build, and ``make slice-b0`` was not run on it.
+
+Sign-off
+--------
+
+Later, on the same machine: ``signoff run signoff/rsc_slice.toml --out build/signoff/rsc_slice-a0 -j 6 --record`` at
+commit ``2314f66`` gave SIGNOFF PASS rsc_slice-a0, 27 passed (``runs/signoff/rsc_slice-a0-rebuild2.txt``). Every figure
+that it wrote to ``runs/signoff.csv`` equals that of the earlier sign-off, so the file did not change.

@@ -80,8 +80,12 @@ clean, 288,132 um of wire. ``levels`` fails because the slice built on this mach
 full sign-off run of its own under ``build/signoff``: that folder held only a ``--only parasitics`` run, made for
 flat timing. For the same reason the slices counted in power and IR drop with what their Liberty states rather than
 with their own run's 41 mW each: the top read 26.93 mW in all, against 190.79 mW with the slices' runs (run
-top-a0-close4), and its drop (0.60% on VDD, 0.72% on VSS in the check's log) is an underestimate. The slice's sign-off
-was started after this run; the top's full run has to be made again after it.
+top-a0-close4), and its drop (0.60% on VDD, 0.72% on VSS in the check's log) is an underestimate. After this run,
+``signoff run signoff/rsc_slice.toml --out build/signoff/rsc_slice-a0 -j 6 --record`` on the slice of run
+slice-a0-rebuild2 gave SIGNOFF PASS rsc_slice-a0, 27 passed (``runs/signoff/rsc_slice-a0-rebuild2.txt``; every figure it
+wrote to ``runs/signoff.csv`` equals that of the earlier slice), and ``signoff run signoff/rsc_top.toml --only levels``
+on the top then passed ``levels`` (its only failing item was the pending row written for it, now replaced). The top's
+full run has not been made again, so the top is not signed off.
 
 Flat timing
 -----------
@@ -110,4 +114,5 @@ Own checks
 ----------
 
 ``make check-gating-top``: 4,553 of 4,700 flops gated, 96.9%. ``make check-vt-top``: SLVT 0.0% of 19,378 cells.
-``make check-scan-top`` and ``make check-idle-power`` were not run to their end on this top (see README).
+``make check-scan-top``: all 29,816 scan flops on 36 chains, each shifted with 0 wrong bits, the top's chains of
+1,562 to 1,563 flops and 8, the slices' of 785. ``make check-idle-power`` was not run on this top.

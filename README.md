@@ -12,20 +12,22 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 ![Routed top, A0 (run top-a0-close5)](runs/top-a0-close5-routed.png)
 
 **State: the slice is closed at A0 and B0; the top meets every check of its own at A0 but is not signed off,
-since the slice built for it has not yet had its own sign-off run; flat timing across the hierarchy and B0 of the top
+since its full sign-off ran before the slice built for it had its own sign-off run; flat timing across the hierarchy and B0 of the top
 are open.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml
 --record` gives SIGNOFF PASS rsc_slice-a0 on the closed A0 slice of run slice-a0-route4 (setup +6.1 ps, hold
 +8.1 ps), and its B0 rounds (run slice-b0-run3) give SIGNOFF PASS rsc_slice-b0 with `-D variant=b0` (+33.9 ps of
 setup and +10.0 ps of hold at 1111 ps, 1.28% of cells touched). The slice was built again twice from committed
 files, on other machines (runs slice-a0-rebuild1 and slice-a0-rebuild2, B0 rounds of slice-b0-rebuild2), with the
-same figures; sign-off was run again on rebuild 1 only. The top was built anew on those slices' views, which hold
+same figures, and `signoff run` gives SIGNOFF PASS rsc_slice-a0 on both (B0 was signed off again on rebuild 1
+only). The top was built anew on those slices' views, which hold
 each slice input to the buffer library's 320 ps of slew (run top-a0-rebuild2), and its closing rounds, whose router
 had not converged in two earlier builds, now take the clock tree's non-default rule off the nets that keep their
 wires and reroute the nets that the router's markers name (commits `e570c7a` and `dca3b28`, run top-a0-close5).
 `signoff run signoff/rsc_top.toml --record` on that top gives SIGNOFF FAIL rsc_top-a0 with 28 checks passed (setup +9.2 ps, hold +10.0 ps, no
 slew miss, DRC and LVS clean) and `levels` failed: the slice of run slice-a0-rebuild2 had no full sign-off run of
 its own under `build/signoff`, so the top also counted the slices' power from their Liberty, which understates its
-drop (open; the slice's run was started after it, and the top's run has to be made again). The first of its two closing rounds
+drop (open). The slice's own run then gave SIGNOFF PASS rsc_slice-a0, and `signoff run --only levels` on the top
+passes, but the top's full run has not been made again. The first of its two closing rounds
 was finished from a scratch session that ran the committed repair pass on the round's own failed database; `make
 top-close` runs the same steps in one session but has not been run end to end (record "Top A0 closing round 5").
 Flat timing of that top with its slice (`make top-flat-timing`) fails: -14.9 ps of functional setup on the
@@ -58,7 +60,7 @@ views without input slew limits) went with their machine; its records stay in `r
 | Slice utilization | 52% | 52.2% placed, 53.7% routed | slice-a0-route4 |
 | Slice clock insertion | 270 ps budget inside the slice | 214.3 ps mean, 34 ps spread (slow, late, extracted); 218.2 ps to the latest register in flat timing | slice-a0-route4, top-a0-route3 |
 | SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 19,378, B0 0.0% | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close5, B0 from the round's report of top-b0-run1 |
-| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close4 |
+| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close5 |
 | Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close5 |
 | B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched. Top: +24.6 ps setup and +10.0 ps hold after extraction, one round of 0.17% of cells (25 resized), no slew miss; not signed off (**open**) | slice-b0-run3, rsc_slice-b0 sign-off; top-b0-run1 |
 | Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +9.2 ps (func, SS), hold +10.0 ps (FF), no slew or capacitance miss against slice views that hold each input to 320 ps | sign-off of top-a0-close5 |
