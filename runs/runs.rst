@@ -180,7 +180,7 @@ table.
      - 0
      - +10.0
      - 0
-     - 0 router violations; sign-off running when recorded
+     - 0 router violations; sign-off DRC and LVS pass (SIGNOFF FAIL on levels alone)
      - 19,378
      - not read
      - Top B0 run 1

@@ -28,6 +28,28 @@ round's estimate. The router read 561 violations after its first pass (about 19 
 0, with no repair pass. Why its first pass found so many on this database, against 1 in the A0 top's second round,
 was not looked into.
 
-``signoff run signoff/rsc_top.toml -D variant=b0 --out build/signoff/rsc_top-b0 -j 8 --record`` was started on
-this top, after the pending rows ``rsc_top-b0:*`` that stood for a round not yet run were taken out; it was running
-when this record was written.
+Sign-off
+--------
+
+``signoff run signoff/rsc_top.toml -D variant=b0 --out build/signoff/rsc_top-b0 -j 8 --record`` at commit
+``dca3b28``, after the pending rows ``rsc_top-b0:*`` that stood for a round not yet run were taken out (the whole log
+is ``runs/signoff/rsc_top-b0-run1.txt``):
+
+::
+
+   PASS  slack        42 of 42 items passed, 191 s
+   PASS  frozen       6 of 6 items passed, 294 s
+   PASS  ir           2 of 2 items passed, 2085 s
+   PASS  routing      5 of 5 items passed, 2133 s
+   PASS  mutants      2 of 2 items passed, 2853 s
+   PASS  drc          3 of 3 items passed, 4729 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rsc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL rsc_top-b0 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults,
+   record
+
+Setup +24.8 ps (func, SS, at 1111 ps), hold +10.0 ps (FF), 0.17% of the frozen top's cells touched
+(``eco_touched_pct``), 27.56 mW, all with the slices counted from their Liberty alone. ``levels`` fails, as on the
+A0 top, because the B0 slice of run slice-b0-rebuild2 had no sign-off run of its own; the pending row written for it
+during the run was not read, since the run had read the pending file when it started.

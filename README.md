@@ -34,7 +34,9 @@ Flat timing of that top with its slice (`make top-flat-timing`) fails: -14.9 ps 
 `out_ready` port path into `u_fifo0`'s read gate, timed against the flat mean clock arrival where the top's own
 sign-off reads +13.0 ps, and 6 of the top's queue flops behind slice 3's outputs 0.3 to 3.4 ps over the 320 ps slew
 limit (open); hold, skew (84.5 ps slow, 96.0 ps fast) and insertion (532.3 ps) pass. B0 of the top: its round on that A0 top reaches +24.6 ps of setup and +10.0 ps of hold at 1111 ps after
-extraction with 0.17% of cells touched (run top-b0-run1); its sign-off was running when this was written (open).
+extraction with 0.17% of cells touched (run top-b0-run1), and `signoff run signoff/rsc_top.toml -D variant=b0` gives
+SIGNOFF FAIL rsc_top-b0 with 29 checks passed (frozen, slack, DRC, LVS and the touch goal among them) and `levels`
+failed, since the B0 slice of this build had no sign-off run of its own (open).
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
@@ -62,7 +64,7 @@ views without input slew limits) went with their machine; its records stay in `r
 | SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 19,378, B0 0.0% | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close5, B0 from the round's report of top-b0-run1 |
 | Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close5 |
 | Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close5 |
-| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched. Top: +24.6 ps setup and +10.0 ps hold after extraction, one round of 0.17% of cells (25 resized), no slew miss; not signed off (**open**) | slice-b0-run3, rsc_slice-b0 sign-off; top-b0-run1 |
+| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched. Top: +24.6 ps setup and +10.0 ps hold after extraction, one round of 0.17% of cells (25 resized), no slew miss; SIGNOFF FAIL rsc_top-b0 on `levels` alone, 29 checks passed, since the B0 slice of this build had no sign-off run of its own (**open**) | slice-b0-run3, rsc_slice-b0 sign-off; top-b0-run1 |
 | Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +9.2 ps (func, SS), hold +10.0 ps (FF), no slew or capacitance miss against slice views that hold each input to 320 ps | sign-off of top-a0-close5 |
 | Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | skew 84.5 ps slow and 96.0 ps fast, insertion 532.3 ps slow; func hold +8.1 ps, shift setup +3,643.5 ps and hold +8.1 ps; func setup -14.9 ps from `out_ready` into `u_fifo0`'s read gate, against the flat mean clock arrival (**open**); 6 queue flops behind slice 3's outputs 0.3 to 3.4 ps over 320 ps in both modes (**open**); slice pins 311.3 to 316.1 ps slow against the plan's 290 ps | `make top-flat-timing` on top-a0-close5 and slice-a0-rebuild2 |
 | Idle power | at most 15% of the workload | 3.2% (standard cells 2.17 of 67.29 mW, every pin annotated) on the earlier top; not run on top-a0-close5 | `make check-idle-power` on top-a0-close4 and slice-a0-route4, extracted |
