@@ -29,5 +29,6 @@ Every figure repeats run slice-b0-run3, which ran at 8 threads:
    eco final_shift: corner slow, worst setup slack 3146.4 ps, worst hold slack 56.6 ps
    eco final_shift: corner fast, worst setup slack 3362.4 ps, worst hold slack 28.1 ps
 
-The second round's router read 3,201, 250, 148, 7 and 0 violations. ``signoff run`` was not run on this B0 slice;
-the sign-off of run slice-b0-run3 (SIGNOFF PASS rsc_slice-b0) was made on a database with the same figures.
+The second round's router read 3,201, 250, 148, 7 and 0 violations. Later, on the same machine, ``signoff run signoff/rsc_slice.toml -D
+variant=b0 --out build/signoff/rsc_slice-b0 -j 6 --record`` at commit ``272762a`` gave SIGNOFF PASS rsc_slice-b0
+(``runs/signoff/rsc_slice-b0-rebuild2.txt``). It ended after the B0 top's sign-off, which therefore failed levels.

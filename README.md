@@ -18,8 +18,8 @@ are open.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml
 +8.1 ps), and its B0 rounds (run slice-b0-run3) give SIGNOFF PASS rsc_slice-b0 with `-D variant=b0` (+33.9 ps of
 setup and +10.0 ps of hold at 1111 ps, 1.28% of cells touched). The slice was built again twice from committed
 files, on other machines (runs slice-a0-rebuild1 and slice-a0-rebuild2, B0 rounds of slice-b0-rebuild2), with the
-same figures, and `signoff run` gives SIGNOFF PASS rsc_slice-a0 on both (B0 was signed off again on rebuild 1
-only). The top was built anew on those slices' views, which hold
+same figures, and `signoff run` gives SIGNOFF PASS rsc_slice-a0 on both, and SIGNOFF PASS
+rsc_slice-b0 on their B0 rounds. The top was built anew on those slices' views, which hold
 each slice input to the buffer library's 320 ps of slew (run top-a0-rebuild2), and its closing rounds, whose router
 had not converged in two earlier builds, now take the clock tree's non-default rule off the nets that keep their
 wires and reroute the nets that the router's markers name (commits `e570c7a` and `dca3b28`, run top-a0-close5).
@@ -36,7 +36,8 @@ sign-off reads +13.0 ps, and 6 of the top's queue flops behind slice 3's outputs
 limit (open); hold, skew (84.5 ps slow, 96.0 ps fast) and insertion (532.3 ps) pass. B0 of the top: its round on that A0 top reaches +24.6 ps of setup and +10.0 ps of hold at 1111 ps after
 extraction with 0.17% of cells touched (run top-b0-run1), and `signoff run signoff/rsc_top.toml -D variant=b0` gives
 SIGNOFF FAIL rsc_top-b0 with 29 checks passed (frozen, slack, DRC, LVS and the touch goal among them) and `levels`
-failed, since the B0 slice of this build had no sign-off run of its own (open).
+failed, since the B0 slice of this build had no sign-off run of its own then; that run has since given SIGNOFF
+PASS rsc_slice-b0, and the B0 top's full run has not been made again (open).
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
