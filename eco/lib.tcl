@@ -293,9 +293,11 @@ proc eco::route_once {drc_file end_iter} {
 }
 
 # The router's markers in its report: the number of violations and the signal nets that they name
+# The router writes the report on every route, empty when it is clean, and eco::route_once deletes it before each
+# attempt, so a missing report is an error, never a clean route.
 proc eco::read_markers {drc_file} {
   if {![file exists $drc_file]} {
-    return [list 0 {}]
+    error "eco: the router wrote no report $drc_file"
   }
   set channel [open $drc_file]
   set text [read $channel]
@@ -325,9 +327,7 @@ proc eco::route {drc_file {failed_db ""} {end_iter ""} {repairs 0}} {
   for {set pass 0} {1} {incr pass} {
     eco::route_once $drc_file $end_iter
     lassign [eco::read_markers $drc_file] violations nets
-    if {[file exists $drc_file]} {
-      file copy -force $drc_file $drc_file.$pass
-    }
+    file copy -force $drc_file $drc_file.$pass
     puts "eco: detailed route pass $pass left $violations violations"
     if {!$violations || $pass >= $repairs} break
     if {![llength $nets]} { error "eco: $violations violations name no signal net to route again" }
