@@ -69,7 +69,7 @@ views without input slew limits) went with their machine; its records stay in `r
 | Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +9.2 ps (func, SS), hold +10.0 ps (FF), no slew or capacitance miss against slice views that hold each input to 320 ps | sign-off of top-a0-close5 |
 | Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | skew 84.5 ps slow and 96.0 ps fast, insertion 532.3 ps slow; func hold +8.1 ps, shift setup +3,643.5 ps and hold +8.1 ps; func setup -14.9 ps from `out_ready` into `u_fifo0`'s read gate, against the flat mean clock arrival (**open**); 6 queue flops behind slice 3's outputs 0.3 to 3.4 ps over 320 ps in both modes (**open**); slice pins 311.3 to 316.1 ps slow against the plan's 290 ps | `make top-flat-timing` on top-a0-close5 and slice-a0-rebuild2 |
 | Idle power | at most 15% of the workload | 3.2% (standard cells 2.17 of 67.29 mW, every pin annotated) on the earlier top; not run on top-a0-close5 | `make check-idle-power` on top-a0-close4 and slice-a0-route4, extracted |
-| Top static IR drop, DRC, LVS | 1.4% top share; clean | DRC and LVS pass; drop 0.60% (VDD) and 0.72% (VSS) in the check's log, an underestimate, since the slices counted only their Liberty power (**open**, row `rsc_top-a0:levels`); 1.065% with the slices' own power on run top-a0-close4 | sign-off of top-a0-close5 |
+| Top static IR drop, DRC, LVS | 1.4% top share; clean | DRC and LVS pass; drop 0.60% (VDD) and 0.72% (VSS) in the check's log, an underestimate, since the slices counted only their Liberty power (**open**, row `a0_top_signoff`); 1.065% with the slices' own power on run top-a0-close4 | sign-off of top-a0-close5 |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
 | Ordering models | no counterexample | both pass; every switched-off path gives one | `make model`, `make model-variants` |
 
