@@ -175,14 +175,14 @@ table.
      - Slice B0 rebuild 2
    * - top-b0-run1
      - rsc_top
-     - B0, one round on top-a0-close5, final, extracted (1111 ps)
+     - B0, one round on top-a0-close5, final, extracted (1111 ps), signed off
      - +24.6
      - 0
      - +10.0
      - 0
-     - 0 router violations; sign-off DRC and LVS pass (SIGNOFF FAIL on levels alone)
+     - 0 router violations; SIGNOFF PASS rsc_top-b0 on the second run (the first failed on levels alone)
      - 19,378
-     - not read
+     - 48.1% (sign-off)
      - Top B0 run 1
    * - top-a0-rebuild1
      - rsc_top

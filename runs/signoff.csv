@@ -78,7 +78,7 @@ rsc_top-b0,exceptions,9
 rsc_top-b0,hold_slack_ns,0.010022
 rsc_top-b0,max_delays_ns,11.111
 rsc_top-b0,period_ns,1.111
-rsc_top-b0,power_mw,27.5571
+rsc_top-b0,power_mw,194.917
 rsc_top-b0,setup_slack_ns,0.024788
 rsc_top-b0,synth_cells,14979
 rsc_top-b0,timed_endpoints,20296

@@ -53,3 +53,53 @@ Setup +24.8 ps (func, SS, at 1111 ps), hold +10.0 ps (FF), 0.17% of the frozen t
 (``eco_touched_pct``), 27.56 mW, all with the slices counted from their Liberty alone. ``levels`` fails, as on the
 A0 top, because the B0 slice of run slice-b0-rebuild2 had no sign-off run of its own; the pending row written for it
 during the run was not read, since the run had read the pending file when it started.
+
+Sign-off, second run
+--------------------
+
+Once the B0 slice of run slice-b0-rebuild2 had its own sign-off (SIGNOFF PASS rsc_slice-b0), the top's run was made
+again on the same databases: ``signoff run signoff/rsc_top.toml -D variant=b0 --out build/signoff/rsc_top-b0 -j 7
+--record`` at commit ``d502615``, beside the A0 top's run. The whole log is
+``runs/signoff/rsc_top-b0-run1-second.txt``:
+
+::
+
+   PASS  slack        42 of 42 items passed, 149 s
+   PASS  frozen       6 of 6 items passed, 227 s
+   PASS  power        4 of 4 items passed, 1033 s
+           note: each rsc_slice counts with the 41.84 mW of its own run
+   PASS  lvs          7 of 7 items passed, 1424 s
+   PASS  ir           2 of 2 items passed, 2056 s
+   PASS  drc          3 of 3 items passed, 5167 s
+           note: the deck ran on 313 of the die's 1564 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS rsc_top-b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 1111 ps
+     - First run
+     - Second run
+   * - Setup (func, SS)
+     - +24.8 ps
+     - +24.8 ps, ``u_ingress.read_pointer`` to ``u_policy0.u_gate.u_icg/ENA``
+   * - Hold (FF)
+     - +10.0 ps
+     - +10.0 ps
+   * - Worst slew
+     - no miss
+     - 290.5 ps at ``u_merge.g_slice[3].u_queue.entry[5][124]/D`` (SS), against 320 ps
+   * - Power (TT, workload)
+     - 27.56 mW, slices from Liberty
+     - 194.92 mW, slices from their own run
+   * - IR drop
+     - counted without the slices' power
+     - 1.087% on VSS at ``u_slice0``, 0.968% on VDD at ``u_slice3``, against 1.4%
+   * - Cells touched
+     - 0.17%
+     - 0.17% (25 resized, 7 moved, 58 nets rerouted)
+
+The mutant check again left five survivors at the top (20, 28, 29, 90 and 95, listed in the log), within the bars.
+Flat timing of the B0 levels had not been run when this run ended.
