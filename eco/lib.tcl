@@ -317,24 +317,14 @@ proc eco::read_markers {drc_file} {
   return [list $count [dict values $nets]]
 }
 
-# Detailed route with repair passes
-# The router's own passes can stop short of a clean route on a few shorts between a kept wire and a rerouted one: the
-# closing round of the top with the tree's rule taken off (run top-a0-close5) ended at 23 violations, 16 of them shorts,
-# after 45 iterations. Each repair pass takes the wires off every signal net that a marker names and routes again,
-# up to repairs passes; each pass's report is kept as drc_file.N.
-# failed_db, if given, receives the routed database when violations are left.
-proc eco::route {drc_file {failed_db ""} {end_iter ""} {repairs 0}} {
-  for {set pass 0} {1} {incr pass} {
-    eco::route_once $drc_file $end_iter
-    lassign [eco::read_markers $drc_file] violations nets
-    file copy -force $drc_file $drc_file.$pass
-    puts "eco: detailed route pass $pass left $violations violations"
-    if {!$violations || $pass >= $repairs} break
-    if {![llength $nets]} { error "eco: $violations violations name no signal net to route again" }
-    puts "eco: repair pass [expr {$pass + 1}]: [llength $nets] nets named by the markers lose their wires"
-    eco::destroy_wires $nets
-  }
-  puts "eco: detailed route left $violations violations"
+# Detailed route
+# failed_db, if given, receives the routed database when violations are left, for a repair in a session of its own
+# (eco/route_repair.tcl). The report is kept as drc_file.pass.
+proc eco::route {drc_file {failed_db ""} {end_iter ""} {pass 0}} {
+  eco::route_once $drc_file $end_iter
+  lassign [eco::read_markers $drc_file] violations nets
+  file copy -force $drc_file $drc_file.$pass
+  puts "eco: detailed route pass $pass left $violations violations"
   if {$violations} {
     if {$failed_db ne ""} {
       write_db $failed_db
@@ -342,6 +332,35 @@ proc eco::route {drc_file {failed_db ""} {end_iter ""} {repairs 0}} {
     }
     error "eco: detailed route left $violations violations"
   }
+}
+
+# Clear the markers in a new session
+# The router's own passes can stop short of a clean route on a few shorts between a kept wire and a rerouted one: the
+# closing round of the top with the tree's rule taken off (run top-a0-close5) ended at 23 violations, 16 of them shorts,
+# after 45 iterations. The nets that the markers name lose their wires and are routed again. This must run in a
+# session that has not routed yet: the router keeps its own copy of the design between calls, so in the round's
+# session it put back the destroyed wires and ended on the same 23 markers after each of two such passes, where a new
+# session on the failed database read 41 and then 0 (record "Top A0 closing round 5, repeated").
+proc eco::repair_route {drc_file failed_db end_iter pass} {
+  lassign [eco::read_markers $drc_file] violations nets
+  if {!$violations} { error "eco: $drc_file names no violation to repair" }
+  if {![llength $nets]} { error "eco: $violations violations name no signal net to route again" }
+  puts "eco: repair pass $pass: [llength $nets] nets named by $violations markers lose their wires"
+  eco::destroy_wires $nets
+  eco::route $drc_file $failed_db $end_iter $pass
+}
+
+# Take the round's dont_touch off every cell and net
+# The round sets the clock network dont_touch, and global_connect skips dont_touch cells (ODB-0383).
+proc eco::clear_dont_touch {} {
+  set cleared 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0; incr cleared }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0; incr cleared }
+  }
+  return $cleared
 }
 
 # Every changed cell, for the round's record

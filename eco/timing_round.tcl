@@ -9,6 +9,7 @@ set touch_limit $::env(ECO_TOUCH_LIMIT_PCT)
 set slvt_limit $::env(ECO_SLVT_LIMIT_PCT)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
+file delete $results/5_route_failed.odb
 
 # Read the frozen database with both corners
 source_env_var_if_exists PLATFORM_TCL
@@ -283,12 +284,9 @@ set end_iter ""
 if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITER]} {
   set end_iter $::env(ECO_ROUTE_END_ITER)
 }
-# ECO_ROUTE_REPAIRS gives the number of repair passes on the nets that the router's markers name (eco::route).
-set repairs 0
-if {[env_var_exists_and_non_empty ECO_ROUTE_REPAIRS]} {
-  set repairs $::env(ECO_ROUTE_REPAIRS)
-}
-eco::route $reports/eco_drc.rpt $results/5_route_failed.odb $end_iter $repairs
+# A route that leaves violations writes 5_route_failed.odb, which eco/route_repair.tcl takes up in a new session.
+eco::write_changes $changed $reports/eco_changes.txt
+eco::route $reports/eco_drc.rpt $results/5_route_failed.odb $end_iter
 eco::check_routed
 
 # Fill and connect the supplies
@@ -304,5 +302,4 @@ check_placement -verbose
 # Write the round for the finish stage
 write_db $results/5_route.odb
 write_sdc -no_timestamp $results/5_route.sdc
-eco::write_changes $changed $reports/eco_changes.txt
 puts "eco: round written to $results/5_route.odb"

@@ -14,6 +14,19 @@ ECO_REPORT = $(CURDIR)/eco/b0_report.tcl
 ECO_ARGS = ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_PCT) \
   ECO_SLVT_LIMIT_PCT=$(ECO_SLVT_LIMIT_PCT) FLOW_VARIANT=b0 NUM_CORES=$(THREADS)
 
+# Route repair
+# A round whose detailed route leaves violations writes 5_route_failed.odb and stops. Each repair pass then runs in a
+# new session (eco/route_repair.tcl), since the router keeps its own copy of the design within a session and puts
+# back the wires that a repair takes off. Arguments: flow command, results folder, log name.
+ECO_ROUTE_REPAIRS ?= 2
+define eco_route_repair
+{ test -f $(2)/5_route_failed.odb || exit 1; \
+	  for pass in $$(seq 1 $(ECO_ROUTE_REPAIRS)); do \
+	    $(1) run RUN_SCRIPT=$(CURDIR)/eco/route_repair.tcl RUN_LOG_NAME_STEM=$(3)_repair$$pass ECO_REPAIR_PASS=$$pass && break; \
+	    test $$pass -lt $(ECO_ROUTE_REPAIRS) && test -f $(2)/5_route_failed.odb || exit 1; \
+	  done; }
+endef
+
 # Slice
 # The frozen A0 slice is read from the slice flow's results; the round runs in a build folder of its
 # own, and the final files are copied to eco/b0 for sign-off.
@@ -68,7 +81,7 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
   ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 \
   ECO_ESTIMATE=placement ECO_SLEW_MARGIN_PCT=30 ECO_SPLIT_MIN_LOADS=4 ECO_SKIP_BUFFERING=1 ECO_LONG_WIRE_UM=150 \
-  ECO_CLEAR_NDR=1 ECO_ROUTE_REPAIRS=2 \
+  ECO_CLEAR_NDR=1 \
   $(ECO_ARGS)
 
 ECO_FINAL_FILES = 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef 6_final.sdc
@@ -125,7 +138,8 @@ top-b0: ## top B0: timing round on the frozen A0 top with the B0 slice, then fil
 	test -f $(ECO_SLICE_VIEWS)/rsc_slice_fast.lib || $(MAKE) --no-print-directory slice-b0-views
 	rm -rf $(ECO_TOP_WORK)
 	$(call eco_report,$(ECO_TOP_ORFS),frozen,$(abspath $(ECO_TOP_FROZEN)))
-	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_ROUND) RUN_LOG_NAME_STEM=5_eco
+	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_ROUND) RUN_LOG_NAME_STEM=5_eco || \
+	  $(call eco_route_repair,$(ECO_TOP_ORFS),$(ECO_TOP_RESULTS),5_eco)
 	$(ECO_TOP_ORFS) do-finish
 	$(ECO_TOP_ORFS) do-gds
 	$(call eco_report,$(ECO_TOP_ORFS),final,$(abspath $(ECO_TOP_RESULTS)))

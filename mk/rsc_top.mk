@@ -83,8 +83,8 @@ top-final: top-check-views ## Top: fill, extraction, reports and merged GDS from
 # Before its detailed route the round takes the clock tree's non-default rule off the nets that keep their wires
 # (ECO_CLEAR_NDR): with the rule, the router marked its own clean wires in the north band's clock-gate cluster against
 # the power rails, and the rounds of runs top-a0-rebuild1 and top-a0-rebuild2 did not converge. Without the rule the
-# first round's route still stopped at 23 violations, 16 of them shorts, and rerouting the 23 nets that they name
-# ended clean after two passes (ECO_ROUTE_REPAIRS, run top-a0-close5).
+# first round's route still stopped at 23 violations, 16 of them shorts, and rerouting the 23 nets that they name in a
+# new session ended clean (ECO_ROUTE_REPAIRS and eco/route_repair.tcl, runs top-a0-close5 and top-a0-close5-repeat).
 TOP_A0_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/a0
 TOP_CLOSE_ORFS = $(TOP_ORFS) \
   FLOW_VARIANT=a0 \
@@ -93,12 +93,13 @@ TOP_CLOSE_ORFS = $(TOP_ORFS) \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
   ECO_PERIOD_PS=1149 ECO_TOUCH_LIMIT_PCT=8 ECO_SLVT_LIMIT_PCT=20 \
   ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=15 ECO_SPLIT_MIN_LOADS=4 \
-  ECO_CLOCK_WINDOW="slow 136 216" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1 ECO_CLEAR_NDR=1 ECO_ROUTE_REPAIRS=2
+  ECO_CLOCK_WINDOW="slow 136 216" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1 ECO_CLEAR_NDR=1
 
 top-close: top-check-views ## Top: two closing rounds at 1149 ps on the final database, each with fill, extraction and GDS
 	rm -rf $(TOP_A0_RESULTS)
 	mkdir -p $(TOP_A0_RESULTS)
-	$(TOP_CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_round.tcl RUN_LOG_NAME_STEM=5_close
+	$(TOP_CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_round.tcl RUN_LOG_NAME_STEM=5_close || \
+	  $(call eco_route_repair,$(TOP_CLOSE_ORFS),$(TOP_A0_RESULTS),5_close)
 	$(MAKE) --no-print-directory top-close-finish
 	rm -rf $(TOP_CLOSE_ROUND1) && mkdir -p $(TOP_CLOSE_ROUND1)
 	cd $(TOP_A0_RESULTS) && cp 6_final.odb 6_final.spef $(abspath $(TOP_CLOSE_ROUND1))/
@@ -120,7 +121,8 @@ TOP_CLOSE2_ORFS = $(TOP_CLOSE_ORFS) \
 
 top-close-round2: top-check-views ## Top: second closing round, from the first one's extraction
 	@test -f $(TOP_CLOSE_ROUND1)/6_final.spef || { echo "top: no first closing round in $(TOP_CLOSE_ROUND1)"; exit 1; }
-	$(TOP_CLOSE2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_round.tcl RUN_LOG_NAME_STEM=5_close2
+	$(TOP_CLOSE2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_round.tcl RUN_LOG_NAME_STEM=5_close2 || \
+	  $(call eco_route_repair,$(TOP_CLOSE2_ORFS),$(TOP_A0_RESULTS),5_close2)
 	$(MAKE) --no-print-directory top-close-finish
 
 # The round's new clock buffers need their supplies connected (eco/connect_supplies.tcl) before the finish.
