@@ -115,4 +115,13 @@ Own checks
 
 ``make check-gating-top``: 4,553 of 4,700 flops gated, 96.9%. ``make check-vt-top``: SLVT 0.0% of 19,378 cells.
 ``make check-scan-top``: all 29,816 scan flops on 36 chains, each shifted with 0 wrong bits, the top's chains of
-1,562 to 1,563 flops and 8, the slices' of 785. ``make check-idle-power`` was not run on this top.
+1,562 to 1,563 flops and 8, the slices' of 785. ``make check-idle-power THREADS=4`` on this top and the slice of run
+slice-a0-rebuild2, both with their extraction, at commit ``d502615`` (about 90 minutes beside two sign-off runs):
+
+::
+
+   workload: 763479 pins annotated from workload.saif, 0 not (100.0%)
+   workload: standard cells 67.3653 mW (total 116.9818 mW, macros 49.6165 mW)
+   idle: 763479 pins annotated from idle.saif, 0 not (100.0%)
+   idle: standard cells 2.1627 mW (total 6.8031 mW, macros 4.6404 mW)
+   idle_power: PASS idle 2.1627 mW is 3.2% of workload 67.3653 mW (limit 15.0%)

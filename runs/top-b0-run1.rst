@@ -102,4 +102,29 @@ again on the same databases: ``signoff run signoff/rsc_top.toml -D variant=b0 --
      - 0.17% (25 resized, 7 moved, 58 nets rerouted)
 
 The mutant check again left five survivors at the top (20, 28, 29, 90 and 95, listed in the log), within the bars.
-Flat timing of the B0 levels had not been run when this run ended.
+
+Flat timing
+-----------
+
+The target's command line of ``make top-flat-timing FLAT_VARIANT=b0``, run for each mode by hand on one thread each,
+side by side, on the sign-off folders of this top and of the B0 slice of run slice-b0-rebuild2 (the target stops
+after a failing functional mode):
+
+::
+
+   flat: func worst setup slack -17.4 ps, worst hold slack 10.0 ps
+   flat: func 6 pins over their slew limit
+   flat: func slow 29880 registers, insertion 532.6 ps, skew 84.4 ps
+   flat: func fast 29880 registers, insertion 368.2 ps, skew 96.4 ps
+   flat: shift worst setup slack 3643.5 ps, worst hold slack 10.0 ps
+   flat: shift 6 pins over their slew limit
+   FLAT FAIL: setup slack -17.4 ps, 6 pins over their slew limit
+
+The functional setup miss is the scan path from ``scan_in[33]`` through five BUFx3 repeaters at the top into
+``u_slice3/u_queue.entry[71]/SI``, timed at 1111 ps against a slice register's clock (505.3 ps) as the port's
+reference. The flops take that data only in shift mode, where it has +3,643.5 ps; no exception is written for it,
+and the top's own sign-off, which times the slice's inputs with an ideal driver, does not see it. The ``out_ready``
+paths into ``u_fifo0`` and ``u_fifo1``, which missed by 14.9 and 12.7 ps flat on the A0 top at 1149 ps, read +0.9
+and +1.0 ps here, after the round's sizing and the 20% input budget of the shorter period. The slew misses are the
+same six queue flops behind slice 3 as at A0 (320.3 to 323.4 ps). The slices' clock pins arrive 311.4 to 316.2 ps at
+the slow corner, against the plan's 290 ps for the top.
