@@ -153,14 +153,14 @@ table.
      - Top A0 rebuild 2
    * - top-a0-close5
      - rsc_top
-     - two closing rounds on the base of top-a0-rebuild2, tree's rule off for the route, repair pass; final, extracted
+     - two closing rounds on the base of top-a0-rebuild2, tree's rule off for the route, repair pass; final, extracted, signed off
      - +9.2 (sign-off)
      - 0
      - +10.0 (sign-off)
      - 0
-     - 0 router violations; sign-off DRC and LVS pass (SIGNOFF FAIL on levels alone)
+     - 0 router violations; SIGNOFF PASS rsc_top-a0 on the second run (the first failed on levels alone)
      - 19,378
-     - not read
+     - 48.1% (sign-off)
      - Top A0 closing round 5
    * - slice-b0-rebuild2
      - rsc_slice

@@ -56,7 +56,7 @@ rsc_top-a0,exceptions,9
 rsc_top-a0,hold_slack_ns,0.010022
 rsc_top-a0,max_delays_ns,11.149
 rsc_top-a0,period_ns,1.149
-rsc_top-a0,power_mw,26.9264
+rsc_top-a0,power_mw,190.94
 rsc_top-a0,setup_slack_ns,0.009242
 rsc_top-a0,synth_cells,14979
 rsc_top-a0,timed_endpoints,20296

@@ -87,6 +87,57 @@ wrote to ``runs/signoff.csv`` equals that of the earlier slice), and ``signoff r
 on the top then passed ``levels`` (its only failing item was the pending row written for it, now replaced). The top's
 full run has not been made again, so the top is not signed off.
 
+Sign-off, second run
+--------------------
+
+Once the slice of run slice-a0-rebuild2 had its own sign-off, the top's full run was made again on the same
+databases, beside the B0 top's run: ``signoff run signoff/rsc_top.toml --out build/signoff/rsc_top-a0 -j 7 --record``
+at commit ``d502615``. Its first start was killed by the kernel for memory about an hour in, when a third job (the
+repeat of this run's closing rounds, record "Top A0 closing round 5, repeated") had joined the two sign-off runs on
+the 47 GB machine; the run was started again from the beginning. The whole log of the second start is
+``runs/signoff/rsc_top-a0-close5-second.txt``:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 258 s
+   PASS  slack        42 of 42 items passed, 260 s
+   PASS  power        4 of 4 items passed, 772 s
+           note: each rsc_slice counts with the 41 mW of its own run
+   PASS  lvs          7 of 7 items passed, 981 s
+   PASS  ir           2 of 2 items passed, 1578 s
+   PASS  mutants      2 of 2 items passed, 2412 s
+   PASS  drc          3 of 3 items passed, 3924 s
+           note: the deck ran on 313 of the die's 1564 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rsc_top-a0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 1149 ps
+     - First run
+     - Second run
+   * - Setup (func, SS)
+     - +9.2 ps
+     - +9.2 ps, ``u_ingress.read_pointer`` to ``_24450_/ENA``
+   * - Hold (FF)
+     - +10.0 ps
+     - +10.0 ps
+   * - Worst slew
+     - no miss
+     - 290.5 ps at ``u_merge.g_slice[3].u_queue.entry[5][124]/D`` (SS), against 320 ps
+   * - Power (TT, workload)
+     - 26.93 mW, slices from Liberty
+     - 190.94 mW, slices from their own run
+   * - IR drop
+     - 0.60% (VDD), 0.72% (VSS), without the slices' power
+     - 0.948% (VDD, at ``u_slice3``), 1.065% (VSS, at ``u_slice0``), against 1.4%
+   * - levels
+     - fail, no slice sign-off
+     - pass
+
+The mutant check left the same five survivors at the top as the B0 run (20, 28, 29, 90 and 95).
+
 Flat timing
 -----------
 

@@ -11,39 +11,29 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 
 ![Routed top, A0 (run top-a0-close5)](runs/top-a0-close5-routed.png)
 
-**State: the slice is closed at A0 and B0; the top meets every check of its own at A0 but is not signed off,
-since its full sign-off ran before the slice built for it had its own sign-off run; flat timing across the hierarchy and B0 of the top
-are open.** The slice is signed off at A0: `signoff run signoff/rsc_slice.toml
---record` gives SIGNOFF PASS rsc_slice-a0 on the closed A0 slice of run slice-a0-route4 (setup +6.1 ps, hold
-+8.1 ps), and its B0 rounds (run slice-b0-run3) give SIGNOFF PASS rsc_slice-b0 with `-D variant=b0` (+33.9 ps of
-setup and +10.0 ps of hold at 1111 ps, 1.28% of cells touched). The slice was built again twice from committed
-files, on other machines (runs slice-a0-rebuild1 and slice-a0-rebuild2, B0 rounds of slice-b0-rebuild2), with the
-same figures, and `signoff run` gives SIGNOFF PASS rsc_slice-a0 on both, and SIGNOFF PASS
-rsc_slice-b0 on their B0 rounds. The top was built anew on those slices' views, which hold
-each slice input to the buffer library's 320 ps of slew (run top-a0-rebuild2), and its closing rounds, whose router
-had not converged in two earlier builds, now take the clock tree's non-default rule off the nets that keep their
-wires and reroute the nets that the router's markers name (commits `e570c7a` and `dca3b28`, run top-a0-close5).
-`signoff run signoff/rsc_top.toml --record` on that top gives SIGNOFF FAIL rsc_top-a0 with 28 checks passed (setup +9.2 ps, hold +10.0 ps, no
-slew miss, DRC and LVS clean) and `levels` failed: the slice of run slice-a0-rebuild2 had no full sign-off run of
-its own under `build/signoff`, so the top also counted the slices' power from their Liberty, which understates its
-drop (open). The slice's own run then gave SIGNOFF PASS rsc_slice-a0, and `signoff run --only levels` on the top
-passes, but the top's full run has not been made again. The first of its two closing rounds
-was finished from a scratch session that ran the committed repair pass on the round's own failed database; `make
-top-close` runs the same steps in one session but has not been run end to end (record "Top A0 closing round 5").
-Flat timing of that top with its slice (`make top-flat-timing`) fails: -14.9 ps of functional setup on the
-`out_ready` port path into `u_fifo0`'s read gate, timed against the flat mean clock arrival where the top's own
-sign-off reads +13.0 ps, and 6 of the top's queue flops behind slice 3's outputs 0.3 to 3.4 ps over the 320 ps slew
-limit (open); hold, skew (84.5 ps slow, 96.0 ps fast) and insertion (532.3 ps) pass. B0 of the top: its round on that A0 top reaches +24.6 ps of setup and +10.0 ps of hold at 1111 ps after
-extraction with 0.17% of cells touched (run top-b0-run1), and `signoff run signoff/rsc_top.toml -D variant=b0` gives
-SIGNOFF FAIL rsc_top-b0 with 29 checks passed (frozen, slack, DRC, LVS and the touch goal among them) and `levels`
-failed, since the B0 slice of this build had no sign-off run of its own then; that run has since given SIGNOFF
-PASS rsc_slice-b0, and the B0 top's full run has not been made again (open).
+**State: both levels are signed off at A0 and B0; flat timing across the hierarchy and the release backlog of
+design review R37 are open.** `signoff run` gives SIGNOFF PASS on all four: rsc_slice-a0 on the closed A0 slice of
+run slice-a0-rebuild2 (setup +6.1 ps, hold +8.1 ps at 1149 ps), rsc_slice-b0 on its B0 rounds (run
+slice-b0-rebuild2: +33.9 ps and +10.0 ps at 1111 ps, 1.28% of cells touched), rsc_top-a0 on the top of run
+top-a0-close5 (setup +9.2 ps, hold +10.0 ps, IR drop 1.065%, 190.94 mW with the slices' own power) and rsc_top-b0
+on its B0 round (run top-b0-run1: +24.8 ps and +10.0 ps at 1111 ps, 0.17% of cells touched). The tops' runs were
+made again at commit `d502615`, once each slice had its own sign-off, and those are the runs quoted here.
+The top's closing rounds take the clock tree's non-default rule off the nets that keep their wires and reroute the
+nets that the router's markers name in a new session (commits `e570c7a`, `dca3b28` and `4377844`). The first of the
+two rounds of run top-a0-close5 was finished from a scratch session that ran that repair on the round's failed
+database; `make top-close` as committed at `4377844` runs the same steps, and its repeat is recorded in "Top A0
+closing round 5, repeated".
+Flat timing of the levels (`make top-flat-timing`) fails in both variants: at A0, -14.9 ps of functional setup on
+the `out_ready` port path into `u_fifo0`'s read gate, timed against the flat mean clock arrival where the top's own
+sign-off reads +13.0 ps; at B0, -17.4 ps on the `scan_in[33]` path into slice 3, which carries scan data that the
+flops take only in shift mode; in both, 6 of the top's queue flops behind slice 3's outputs 0.3 to 3.4 ps over the
+320 ps slew limit. Hold, skew (84.5 ps slow, 96.0 ps fast) and insertion (532.3 ps) pass.
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
 committed at `ec3cbac`, the B0 slice figures from `ffa63f4` with the round script of `769bc5c`, the top's from
-commit `dca3b28` (run top-a0-close5, its base top from `a9bc5c3`), the flat figures from the flat script of
-`de7bc31`. The databases of the top's earlier sign-off (run top-a0-close4, SIGNOFF PASS rsc_top-a0 against slice
+commit `dca3b28` (runs top-a0-close5 and top-b0-run1, the base top from `a9bc5c3`) with their sign-off at `d502615`, the
+flat figures from the flat script of `de7bc31`. The databases of the top's earlier sign-off (run top-a0-close4, SIGNOFF PASS rsc_top-a0 against slice
 views without input slew limits) went with their machine; its records stay in `runs/`.
 
 ## Targets and results
@@ -65,11 +55,11 @@ views without input slew limits) went with their machine; its records stay in `r
 | SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 19,378, B0 0.0% | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close5, B0 from the round's report of top-b0-run1 |
 | Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close5 |
 | Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close5 |
-| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched. Top: +24.6 ps setup and +10.0 ps hold after extraction, one round of 0.17% of cells (25 resized), no slew miss; SIGNOFF FAIL rsc_top-b0 on `levels` alone, 29 checks passed, since the B0 slice of this build had no sign-off run of its own (**open**) | slice-b0-run3, rsc_slice-b0 sign-off; top-b0-run1 |
-| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +9.2 ps (func, SS), hold +10.0 ps (FF), no slew or capacitance miss against slice views that hold each input to 320 ps | sign-off of top-a0-close5 |
-| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | skew 84.5 ps slow and 96.0 ps fast, insertion 532.3 ps slow; func hold +8.1 ps, shift setup +3,643.5 ps and hold +8.1 ps; func setup -14.9 ps from `out_ready` into `u_fifo0`'s read gate, against the flat mean clock arrival (**open**); 6 queue flops behind slice 3's outputs 0.3 to 3.4 ps over 320 ps in both modes (**open**); slice pins 311.3 to 316.1 ps slow against the plan's 290 ps | `make top-flat-timing` on top-a0-close5 and slice-a0-rebuild2 |
-| Idle power | at most 15% of the workload | 3.2% (standard cells 2.17 of 67.29 mW, every pin annotated) on the earlier top; not run on top-a0-close5 | `make check-idle-power` on top-a0-close4 and slice-a0-route4, extracted |
-| Top static IR drop, DRC, LVS | 1.4% top share; clean | DRC and LVS pass; drop 0.60% (VDD) and 0.72% (VSS) in the check's log, an underestimate, since the slices counted only their Liberty power (**open**, row `a0_top_signoff`); 1.065% with the slices' own power on run top-a0-close4 | sign-off of top-a0-close5 |
+| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched. Top: one round of 0.17% of cells (25 resized), SIGNOFF PASS rsc_top-b0 with setup +24.8 ps, hold +10.0 ps, no slew miss, IR drop 1.087% | slice-b0-run3, rsc_slice-b0 sign-off; top-b0-run1, rsc_top-b0 sign-off |
+| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +9.2 ps (func, SS), hold +10.0 ps (FF), no slew or capacitance miss against slice views that hold each input to 320 ps | rsc_top-a0 sign-off (top-a0-close5) |
+| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | skew 84.5 ps slow and 96.0 ps fast, insertion 532.3 ps slow; func hold +8.1 ps, shift setup +3,643.5 ps and hold +8.1 ps; func setup -14.9 ps from `out_ready` into `u_fifo0`'s read gate, against the flat mean clock arrival (**open**); 6 queue flops behind slice 3's outputs 0.3 to 3.4 ps over 320 ps in both modes (**open**); slice pins 311.3 to 316.1 ps slow against the plan's 290 ps. B0 at 1111 ps: func setup -17.4 ps from `scan_in[33]` into slice 3, a scan path that only shift mode uses (**open**), the same 6 slew pins, hold +10.0 ps, skew 84.4 and 96.4 ps, insertion 532.6 ps | `make top-flat-timing` on top-a0-close5 and slice-a0-rebuild2; B0 on top-b0-run1 and slice-b0-rebuild2 |
+| Idle power | at most 15% of the workload | 3.2% (standard cells 2.16 of 67.37 mW, every pin annotated) | `make check-idle-power` on top-a0-close5 and slice-a0-rebuild2, extracted |
+| Top static IR drop, DRC, LVS | 1.4% top share; clean | DRC and LVS pass; drop 0.948% (VDD) and 1.065% (VSS), with each slice's power from its own run (190.94 mW in all); the DRC deck ran on 313 of the die's 1,564 windows | rsc_top-a0 sign-off (top-a0-close5) |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
 | Ordering models | no counterexample | both pass; every switched-off path gives one | `make model`, `make model-variants` |
 
@@ -121,9 +111,11 @@ views without input slew limits) went with their machine; its records stay in `r
 - The top's first closing round still stopped at 23 router violations, shorts between the load split's net and its
   neighbours among them, which the router's own passes did not clear; a repair pass that takes the wires off the
   nets that the markers name cleared them (`ECO_ROUTE_REPAIRS`). That pass was run on the round's failed database in
-  a scratch session and the round finished from it; `make top-close` now runs it in the round itself but has not
-  been run end to end. The B0 round's router read 561 violations after its first pass on the closed A0 top, then 8,
-  1 and 0; that first count was not looked into.
+  a new session and the round finished from it. Run inside the round's own session, as `make top-close` first did,
+  the same pass ended on the same 23 markers twice, because the router keeps its own copy of the design between
+  calls and put the destroyed wires back; each pass now runs in a session of its own (`eco/route_repair.tcl`). The
+  B0 round's router read 561 violations after its first pass on the closed A0 top, then 8, 1 and 0; that first
+  count was not looked into.
 - The timing rounds set the clock network dont_touch and clear it before fill and global_connect, which skips
   dont_touch cells (ODB-0383); `eco/connect_supplies.tcl` still checks every supply pin after the top's rounds.
 - The B0 rounds repair setup by sizing and Vt alone (`ECO_SKIP_BUFFERING`), since rebuffering on the routed slice
