@@ -161,6 +161,9 @@ top's sign-off reads +13.0 ps on the same path against the top's own registers. 
 The slices' clock pins arrive 311.3 to 316.1 ps at the slow corner, against the plan's 290 ps for the top; the
 latest slice register lies 212.8 to 218.3 ps behind its pin, within the slice's 270 ps.
 
+After the second sign-off run, which writes the sign-off folder anew, both modes were run again with the target's
+command line on one thread each, at commit ``f918abe``: every figure above came out the same.
+
 Own checks
 ----------
 
