@@ -89,6 +89,7 @@ module rsc_tb;
   bit           watched [FLOWS];
   logic [127:0] seen [FLOWS][$];
   int           seen_position [FLOWS];
+  realtime      seen_ns [FLOWS];
   int           out_words = 0;
   segment_t     last_segment;
 
@@ -278,6 +279,7 @@ module rsc_tb;
       if (out_data[WORD_KIND_HI:WORD_KIND_LO] != WORD_READ && watched[out_data[WORD_FLOW_HI:WORD_FLOW_LO]]) begin
         seen[out_data[WORD_FLOW_HI:WORD_FLOW_LO]].push_back(out_data);
         seen_position[out_data[WORD_FLOW_HI:WORD_FLOW_LO]] = out_words;
+        seen_ns[out_data[WORD_FLOW_HI:WORD_FLOW_LO]] = $realtime;
       end
       out_words += 1;
       message = model.take(out_data, matched);
@@ -773,6 +775,53 @@ module rsc_tb;
     if (run < SLOTS) seg(f, e + 32'(offset[run] - gap), gap);
   endtask
 
+  // An opener, eight held segments and the fill that releases them all, with PSH on the given places of the run
+  // (place 0 is the fill), then a flush command
+  task automatic release_with_closes(int f, logic [31:0] base, logic [8:0] push);
+    segment_t run [9];
+    logic [127:0] words [$];
+    bit open;
+    int segments;
+    int bytes;
+    set_policy(f, 1'b1, 255, 65535);
+    drain(500, "before the nine-segment release");
+    watch(f);
+    seg(f, base - 32'd100, 100);
+    words.push_back(opening(f, last_segment));
+    open = 1'b1;
+    segments = 1;
+    bytes = 100;
+    for (int n = 8; n >= 1; n--) begin
+      seg(f, base + 32'(100 * n), 100, push[n] ? (ACK | PSH) : ACK);
+      run[n] = last_segment;
+    end
+    seg(f, base, 100, push[0] ? (ACK | PSH) : ACK);
+    run[0] = last_segment;
+    flush_flow(f);
+
+    // Build the words from the release rules
+    for (int n = 0; n < 9; n++) begin
+      if (!open) begin
+        open = !push[n];
+        segments = 1;
+        bytes = 100;
+        words.push_back(opening(f, run[n], push[n], push[n] ? CAUSE_PUSH : CAUSE_NONE));
+      end else begin
+        segments += 1;
+        bytes += 100;
+        if (push[n]) begin
+          open = 1'b0;
+          words.push_back(joining(f, run[n], 1'b1, CAUSE_PUSH, totals(segments, bytes)));
+        end else begin
+          words.push_back(joining(f, run[n]));
+        end
+      end
+    end
+    if (open) words.push_back(close_word(CAUSE_COMMAND, totals(segments, bytes), 9'(f)));
+    drain(500, "nine-segment release");
+    expect_words($sformatf("release of nine with PSH on places %b", push), f, words);
+  endtask
+
   task automatic test_reorder();
     int f;
     int g;
@@ -874,6 +923,14 @@ module rsc_tb;
       seg(g, 7200, 100, ACK | FIN);
       seg(g, 7100, 100, ACK | PSH);
       seg(g, 7300, 100);
+    end
+
+    // Each place of a close inside one release of nine, and a second close after one at the fourth place
+    progress("PSH at each place of a nine-segment release");
+    for (int k = 0; k < 4; k++) begin
+      for (int place = 0; place <= SLOTS; place++) release_with_closes(404 + k, 32'h4000_0000 + (32'(place) << 16),
+                                                                      9'(1) << place);
+      release_with_closes(404 + k, 32'h4100_0000, 9'b000101000);
     end
 
     // A PSH segment followed by held segments of its flow, then by in-order ones
@@ -1354,6 +1411,79 @@ module rsc_tb;
       seg(f + 100, 300 + 32'(k), 100);
     end
 
+    // Keep the totals across a pure acknowledgement and a hold, back to back and with gaps that make each record
+    // read its flow's state from memory. The 200-byte opener sets bit 7 of the byte count.
+    progress("open aggregate of 200 bytes kept across a pure acknowledgement and a hold");
+    for (int n = 0; n < 8; n++) begin
+      segment_t opener;
+      segment_t ack;
+      segment_t held;
+      segment_t fill;
+      logic [127:0] ack_words [$];
+      int gap;
+      f = 148 + n;
+      gap = n < 4 ? 0 : 10;
+      set_policy(f, 1'b1, 255, 65535);
+      set_policy(f + 8, 1'b1, 255, 65535);
+      drain(300, "before the kept totals");
+      watch(f);
+      watch(f + 8);
+      seg(f, 10000, 200);
+      opener = last_segment;
+      idle(gap);
+      seg(f, 10200, 0);
+      ack = last_segment;
+      idle(gap);
+      seg(f, 10200, 100, ACK | PSH);
+      ack_words = '{opening(f, opener), passing(f, ack, CAUSE_POLICY),
+                    joining(f, last_segment, 1'b1, CAUSE_PUSH, totals(2, 300))};
+      seg(f + 8, 10000, 200);
+      opener = last_segment;
+      idle(gap);
+      seg(f + 8, 10300, 100);
+      held = last_segment;
+      idle(gap);
+      seg(f + 8, 10200, 100);
+      fill = last_segment;
+      idle(gap);
+      flush_flow(f + 8);
+      drain(300, "kept totals");
+      expect_words($sformatf("pure acknowledgement inside a 200-byte aggregate, gaps of %0d", gap), f, ack_words);
+      expect_words($sformatf("hold inside a 200-byte aggregate, gaps of %0d", gap), f + 8,
+                   '{opening(f + 8, opener), joining(f + 8, fill), joining(f + 8, held),
+                     close_word(CAUSE_COMMAND, totals(3, 400), 9'(f + 8))});
+    end
+
+    // Keep a segment count of 128 and more across a hold and across a pure acknowledgement
+    progress("aggregate of 130 one-byte segments kept across a hold and a pure acknowledgement");
+    for (int n = 0; n < 2; n++) begin
+      logic [127:0] expected;
+      f = 480 + 4 * n;
+      set_policy(f, 1'b1, 255, 65535);
+      flush_flow(f);
+      drain(300, "before the long aggregate");
+      watch(f);
+      for (int k = 0; k < 130; k++) seg(f, 32'h2000_0000 + 32'(k), 1);
+      if (n == 0) begin
+        seg(f, 32'h2000_0000 + 131, 1);
+        seg(f, 32'h2000_0000 + 130, 1);
+        expected = close_word(CAUSE_COMMAND, totals(132, 132), 9'(f));
+      end else begin
+        seg(f, 32'h2000_0000 + 130, 0);
+        seg(f, 32'h2000_0000 + 130, 2);
+        expected = close_word(CAUSE_COMMAND, totals(131, 132), 9'(f));
+      end
+      flush_flow(f);
+      drain(500, "long aggregate");
+      if (seen[f].size() == 0 || seen[f][$] !== expected) begin
+        error($sformatf("long aggregate, case %0d: close expected %s | seen %s", n, word_text(expected),
+                        seen[f].size() ? word_text(seen[f][$]) : "no word"));
+      end
+      progress($sformatf("long aggregate, case %0d: flow %0d gave %0d words", n, f, seen[f].size()));
+      watched[f] = 1'b0;
+      seen[f].delete();
+    end
+
     progress("command");
     for (int k = 0; k < 4; k++) begin
       f = 40 + k;
@@ -1811,7 +1941,77 @@ module rsc_tb;
     drain(2000, "backlog words");
   endtask
 
+  // Hold 128 segments in slice 0 with no reservation in flight, so that the free map hands out references in
+  // order, then release the one held in the given place. Once the slice has drained, exactly one reference is
+  // free, and the flow rules hold the next arrival that would be held.
+  task automatic open_alone(int f);
+    seg(f, model.state(f).has_expected ? model.state(f).expected : next_seq[f], 100);
+    idle(6);
+  endtask
+
+  task automatic hold_on_last_reference(int place);
+    int bulk [16];
+    int single;
+    int probe;
+    int next_bulk;
+    segment_t arrival;
+    string what;
+    what = $sformatf("hold on the last free reference, hold %0d released", place);
+    single = 4 * 100;
+    probe = 4 * 101;
+    foreach (bulk[i]) bulk[i] = 4 * (104 + i);
+    set_policy(single, 1'b1, 255, 65535);
+    set_policy(probe, 1'b1, 255, 65535);
+    foreach (bulk[i]) set_policy(bulk[i], 1'b1, 255, 65535);
+    flush_all_flows();
+    drain(2000, {what, ": before"});
+    if (model.free_references(0) != REFERENCES) error($sformatf("test: %s: slice 0 starts with %0d free references",
+                                                                what, model.free_references(0)));
+
+    // Open every flow
+    foreach (bulk[i]) open_alone(bulk[i]);
+    open_alone(single);
+    open_alone(probe);
+
+    // Hold one segment at a time
+    next_bulk = 0;
+    for (int n = 0; n < REFERENCES; n++) begin
+      if (n == place) begin
+        seg(single, held_end(single) + 100, 100);
+      end else begin
+        if (model.state(bulk[next_bulk]).held.size() >= SLOTS) next_bulk += 1;
+        seg(bulk[next_bulk], held_end(bulk[next_bulk]) + 100, 100);
+      end
+      idle(6);
+    end
+    if (model.free_references(0) != 0) error($sformatf("test: %s: %0d references still free", what,
+                                                       model.free_references(0)));
+
+    // Free the one reference and let the slice drain
+    fill_holder(single);
+    drain(1000, {what, ": release"});
+    idle(20);
+    read_register(ADDR_SLICE_BASE + 16'h02);
+    drain(300, {what, ": FREE read"});
+
+    watch(probe);
+    seg(probe, model.state(probe).expected + 100, 100);
+    arrival = last_segment;
+    idle(20);
+    fill_holder(probe);
+    drain(300, what);
+    if (outcome_of(probe, arrival) != "held, then coalesced") begin
+      error($sformatf("%s: the arrival was %s, though one reference was free", what, outcome_of(probe, arrival)));
+    end
+    progress($sformatf("%s: the arrival was %s", what, outcome_of(probe, arrival)));
+    watched[probe] = 1'b0;
+    seen[probe].delete();
+    flush_all_flows();
+    drain(2000, {what, ": after"});
+  endtask
+
   task automatic test_exhaust();
+    int last_free [3] = '{42, 0, 127};
     int f;
     int h;
     int x;
@@ -1937,12 +2137,16 @@ module rsc_tb;
 
     progress("output backlog of one slice");
     output_backlog();
+
+    progress("a hold on the one free reference of a drained slice");
+    foreach (last_free[i]) hold_on_last_reference(last_free[i]);
     finish_run();
   endtask
 
   // ------------------------------------------------------------------
   // Registers, unmapped addresses and reserved records
   task automatic test_config();
+    segment_t openers [FLOWS];
     logic [15:0] unmapped [16] = '{16'h0202, 16'h0203, 16'h02FF, 16'h0303, 16'h030F, 16'h0313, 16'h0323,
                                  16'h0333, 16'h033F, 16'h0340, 16'h0350, 16'h03FF, 16'h0400, 16'h1000,
                                  16'h8000, 16'hFFFF};
@@ -2045,6 +2249,32 @@ module rsc_tb;
     for (int f = 0; f < FLOWS; f++) seg(f, model.state(f).has_expected ? model.state(f).expected : next_seq[f], 100);
     mark = ticks_seen;
     while (ticks_seen < mark + 5) idle(1);
+
+    // A countdown that stalls on an odd value never makes its flow due, so every row must time out at 1 and 3 ticks
+    progress("timeouts of 1 and 3 ticks on every row close every flow");
+    flush_all_flows();
+    drain(3000, "before the short timeouts");
+    for (int f = 0; f < FLOWS; f++) set_policy(f, 1'b1, (f / 4) % 2 ? 3 : 1, 65535);
+    for (int f = 0; f < FLOWS; f++) begin
+      watch(f);
+      seg(f, model.state(f).has_expected ? model.state(f).expected : next_seq[f], 100);
+      openers[f] = last_segment;
+    end
+    wait_timeouts(20000.0, "short timeouts on every row");
+    drain(3000, "short timeouts on every row");
+    k = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (seen[f].size() != 2 || seen[f][0] !== opening(f, openers[f]) ||
+          seen[f][1] !== close_word(CAUSE_TIMEOUT, totals(1, 100), 9'(f))) begin
+        if (k < 8) error($sformatf("short timeout of flow %0d: %0d words, the last %s", f, seen[f].size(),
+                                   seen[f].size() ? word_text(seen[f][$]) : "none"));
+        k += 1;
+      end
+      watched[f] = 1'b0;
+      seen[f].delete();
+    end
+    progress($sformatf("short timeouts: %0d of %0d flows without their timeout close", k, FLOWS));
+    if (k != 0) error($sformatf("%0d flows gave no timeout close", k));
     finish_run();
   endtask
 
@@ -2190,6 +2420,73 @@ module rsc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Time the timeout close of a one-tick flow after a running tick and after the first tick that follows a
+  // reference reset. The first tick comes 100 ref_clk cycles after the release, like every later tick after the
+  // one before it, so both closes must trail their toggle edge by the same time, apart from the synchronizer.
+  // The tick passes three synchronizer stages, the top's register and the slice's input register, and the flush
+  // then needs as many edges from S1 to out_data as a segment does, so its close leaves at least 12 edges after
+  // the toggle edge
+  function automatic void check_tick_delay(string what, realtime delay_ns);
+    if (delay_ns < 11.0 * period_ns) begin
+      error($sformatf("%s: timeout close %0.1f ns after the toggle edge that made its flow due, sooner than 12 edges",
+                      what, delay_ns));
+    end
+  endfunction
+
+  task automatic first_tick_phase();
+    int f;
+    int mark;
+    realtime running_delay;
+    realtime first_delay;
+    segment_t opener;
+    f = 52;
+    progress("first tick after a reference reset against a running tick");
+    set_policy(f, 1'b1, 1, 65535);
+    wait_timeouts(4000.0, "before the first-tick case");
+    flush_all_flows();
+    drain(2000, "before the first-tick case");
+
+    // Measure after a running tick
+    mark = ticks_since_release;
+    while (ticks_since_release == mark) idle(1);
+    idle($rtoi(100.0 / period_ns));
+    watch(f);
+    seg(f, 32'h0BAD_0000, 100);
+    opener = last_segment;
+    mark = ticks_since_release;
+    while (ticks_since_release == mark) idle(1);
+    while (seen[f].size() < 2 && ticks_since_release == mark + 1) idle(1);
+    running_delay = seen_ns[f] - last_nominal_ns;
+    check_tick_delay("running tick", running_delay);
+    expect_words("timeout close after a running tick", f,
+                 '{opening(f, opener), close_word(CAUSE_TIMEOUT, totals(1, 100), 9'(f))});
+
+    // Measure after the first tick that follows the release
+    idle(100);
+    ref_reset_assert();
+    idle($rtoi(300.0 / period_ns));
+    watch(f);
+    seg(f, 32'h0BAD_1000, 100);
+    opener = last_segment;
+    idle($rtoi(500.0 / period_ns));
+    @(negedge clk);
+    #(period_ns * 0.33);
+    ref_reset_release();
+    progress("reference reset released with a one-tick flow open");
+    while (ticks_since_release == 0) idle(1);
+    while (seen[f].size() < 2 && ticks_since_release == 1) idle(1);
+    first_delay = seen_ns[f] - last_nominal_ns;
+    check_tick_delay("first tick after the release", first_delay);
+    expect_words("timeout close after the first tick", f,
+                 '{opening(f, opener), close_word(CAUSE_TIMEOUT, totals(1, 100), 9'(f))});
+    progress($sformatf("close trails its toggle edge by %0.1f ns after a running tick, %0.1f ns after the first",
+                       running_delay, first_delay));
+    if (first_delay < running_delay - 2.5 * period_ns || first_delay > running_delay + 2.5 * period_ns) begin
+      error($sformatf("the first tick after the reference reset is %0.1f ns off the running tick period",
+                      first_delay - running_delay));
+    end
+  endtask
+
   // Reference reset in mid-traffic with flows one and two ticks short of their timeout
   task automatic test_ref_reset();
     int a;
@@ -2253,6 +2550,8 @@ module rsc_tb;
       for (int n = 0; n < $rtoi(900.0 / period_ns); n++) random_segment(rng.range(0, 31), 10, 0, 0, 0, 0);
       wait_timeouts(4000.0, "timeouts after the reference reset");
     end
+
+    first_tick_phase();
 
     progress("short reference reset pulse");
     for (int k = 0; k < 4; k++) seg(44 + k, 5000, 100);
