@@ -173,6 +173,17 @@ table.
      - 46,895
      - not read
      - Slice B0 rebuild 2
+   * - top-a0-close5-repeat
+     - rsc_top
+     - make top-close in one go on a copy of the base of top-a0-rebuild2; final, extracted
+     - +9.2 (sign-off of the identical top-a0-close5)
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations; netlist, DEF and extraction identical to top-a0-close5
+     - 19,378
+     - 48.1%
+     - Top A0 closing round 5, repeated
    * - top-b0-run1
      - rsc_top
      - B0, one round on top-a0-close5, final, extracted (1111 ps), signed off
@@ -322,6 +333,18 @@ Function runs on the RTL, by ``signoff run signoff/rsc_top.toml --only lock,desi
      - 16 of 16
      - pass
      - 27 of 30, pass
+     - 1.0
+     - 12 cycles
+   * - top-function-6 (bench with the sequences for the survivors, commit cbda3ca)
+     - 16 of 16
+     - pass
+     - 28 of 30, 18 of 20 control
+     - 1.0
+     - 12 cycles
+   * - slice-function-6 (the same bench on the slice)
+     - 15 of 15
+     - pass
+     - 29 of 30, 20 of 20 control
      - 1.0
      - 12 cycles
    * - rsc_slice-a0 sign-off (bench as tested on the slice)
