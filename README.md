@@ -21,8 +21,9 @@ made again at commit `d502615`, once each slice had its own sign-off, and those 
 The top's closing rounds take the clock tree's non-default rule off the nets that keep their wires and reroute the
 nets that the router's markers name in a new session (commits `e570c7a`, `dca3b28` and `4377844`). The first of the
 two rounds of run top-a0-close5 was finished from a scratch session that ran that repair on the round's failed
-database; `make top-close` as committed at `4377844` runs the same steps, and its repeat is recorded in "Top A0
-closing round 5, repeated".
+database; `make top-close` as committed at `4377844` ran the same steps in one go on a copy of the same base and built
+the signed-off top byte for byte (run top-a0-close5-repeat). `make signoff` has not been run in one go from a clean
+checkout: each level was built by its own targets from committed files.
 Flat timing of the levels (`make top-flat-timing`) fails in both variants: at A0, -14.9 ps of functional setup on
 the `out_ready` port path into `u_fifo0`'s read gate, timed against the flat mean clock arrival where the top's own
 sign-off reads +13.0 ps; at B0, -17.4 ps on the `scan_in[33]` path into slice 3, which carries scan data that the
@@ -45,7 +46,7 @@ views without input slew limits) went with their machine; its records stay in `r
 | In-order latency | at most 13 cycles | 12 cycles | rsc_slice-a0 sign-off, bench run `latency` |
 | Bench | every run passes | 12 of 12 runs pass, also at gate level from four starts | rsc_slice-a0 sign-off |
 | Coverage | 90% of lines and branches | passes | rsc_slice-a0 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and its control draw pass; slice passes | top-function-4, rsc_slice-a0 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 18 of 20 control, slice 29 of 30 and 20 of 20, with the bench of commit `cbda3ca`; the sign-off runs, made with the bench before it, passed at 27 of 30 (top) | top-function-6, slice-function-6 |
 | Slice size | planned 22,000 cells (corrected to 46,000) | 45,203 cells synthesized, 46,878 placed and routed | rsc_slice-a0 sign-off (slice-a0-route4) |
 | Slice setup at 1149 ps, SS | no negative slack | +6.1 ps, extracted | rsc_slice-a0 sign-off (slice-a0-route4) |
 | Slice hold, FF | no negative slack | +8.1 ps, extracted | rsc_slice-a0 sign-off (slice-a0-route4) |
@@ -68,6 +69,10 @@ views without input slew limits) went with their machine; its records stay in `r
 - A release backlog stops the input for a while (design review R37): one slice that releases 144 words at once
   keeps `in_ready` low for 124 of the next 300 cycles while records for it keep coming. Holding the backlog would
   need about 7 kbit per slice beyond the eight memories.
+- Four mutants survive the bench without any output difference found, by reasoning only and with no formal check
+  (record "Function run 6"): at the top, a timeout that is no longer blocked while its flow's own flush is in S3 or S4
+  (29, 90) and an output-stage copy that loads on every word (94); in the slice, a root clock gate that also runs
+  while the wait count is 0 (30), which costs only idle power.
 - `s2_ahead_half` in the slice is dead logic: the surviving mutant on it was shown by a SAT check of
   `rsc_slice_insert` to change no output, because a late and a beyond-window arrival are flushed alike. It is one
   flop and a compare per slice, left in the frozen A0 netlist.
