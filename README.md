@@ -151,7 +151,7 @@ for `make model` only, `rumur` (`make model-tools` installs it).
 | `make model` | the Murphi models of the flow rules and the slice pipeline (outside CI) |
 | `signoff run signoff/rsc_slice.toml` | sign-off of the slice (`-D variant=b0` for B0); then the top |
 
-CI (`.ci/run`, empty HOME) passed in 969 s (about 16 minutes) in a fresh clone of commit `9132ec2` on this machine. It does not
+CI (`.ci/run`, empty HOME) passed in 1,747 s (about 29 minutes, beside other runs) in a fresh clone of commit `cbda3ca` on this machine, with the new bench. It does not
 yet run `signoff run --early` on the top, because the top's synthesis needs the slice's
 Liberty view, which only a routed slice gives; run it by hand with `signoff run signoff/rsc_top.toml --early
 build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v`, which passes lock, sdc, constrained and exceptions.
