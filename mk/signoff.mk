@@ -1,31 +1,106 @@
 # Whole build and sign-off
 
+# make signoff builds every level to GDS, B0 included, runs signoff run on each level and variant, the project's checks
+# and flat timing. Each stage is run by scripts/stage.sh, which skips it when the content of its inputs and the keys of
+# its upstream stages are those of its last passing run in this build folder, so that a stopped make signoff restarts
+# from the stage whose inputs changed or that did not finish. Stages without a path between them run side by side
+# under make -j2 (the slice's B0 rounds and sign-off beside the top's build); each takes THREADS threads.
+# The sign-off runs, the checks and flat timing all run even when one of them fails, and make signoff then fails.
+
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_RUNS := rsc_slice:a0 rsc_top:a0 rsc_slice:b0 rsc_top:b0
+STAGES := $(BUILD)/stages
+STAGE_MAKE = $(MAKE) -j1 --no-print-directory
+# Arguments: name, upstream stages, input paths, command
+stage = scripts/stage.sh $(STAGES) $(1) "$(2)" "$(strip $(3))" $(4)
 
-.PHONY: signoff signoff-build signoff-runs
+# Inputs of each kind of stage, as paths of the repository
+SLICE_INPUTS := Makefile mk/rsc_slice.mk designs/rsc_slice.json rtl flow/lib flow/rsc_slice \
+  constraints/rsc_slice.sdc scripts/check_floorplan.tcl
+SLICE_ECO_INPUTS := $(SLICE_INPUTS) mk/eco.mk eco
+TOP_INPUTS := Makefile mk/rsc_top.mk rtl flow/lib flow/rsc_top constraints/rsc_top.sdc
+TOP_ECO_INPUTS := $(TOP_INPUTS) mk/eco.mk eco
+# Sign-off and the checks read the RTL, benches, models, descriptions and configurations as well
+SIGNOFF_INPUTS := Makefile mk rtl models tb tests designs signoff constraints scripts flow eco
 
-signoff: ## every level from RTL to GDS, B0 included, then sign-off of each and the project's checks
-	$(MAKE) --no-print-directory signoff-build
-	$(MAKE) --no-print-directory signoff-runs
-	$(MAKE) --no-print-directory checks top-flat-timing
-	$(MAKE) --no-print-directory top-flat-timing FLAT_VARIANT=b0
+SLICE_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final
+TOP_STAGES := top-synth top-floorplan top-place top-cts top-route top-final
 
-# Build the levels in order
-# Each target can be run alone to restart from the stage whose inputs changed.
-signoff-build: ## the slice, the top, then both B0 rounds
-	$(MAKE) --no-print-directory slice
-	$(MAKE) --no-print-directory top-all
-	$(MAKE) --no-print-directory slice-b0
-	$(MAKE) --no-print-directory top-b0
+.PHONY: signoff signoff-stages signoff-flat $(addprefix stage-,$(SLICE_STAGES) $(TOP_STAGES))
+.PHONY: stage-slice-close stage-slice-views stage-top-close stage-slice-b0 stage-slice-b0-views stage-top-b0
+.PHONY: stage-run-slice-a0 stage-run-top-a0 stage-run-slice-b0 stage-run-top-b0 stage-checks
+.PHONY: stage-flat-a0 stage-flat-b0
 
-# Run sign-off on every level and variant, and fail at the end if any run failed
-signoff-runs: ## signoff run on each level, A0 then B0
+signoff: ## every level from RTL to GDS, B0 included, then sign-off of each, the project's checks and flat timing
 	status=0; \
-	for entry in $(SIGNOFF_RUNS); do \
-	  level=$${entry%%:*}; variant=$${entry##*:}; \
-	  echo "signoff: $$level $$variant"; \
-	  $(SIGNOFF) run signoff/$$level.toml -D variant=$$variant -j $(THREADS) \
-	    --out $(SIGNOFF_OUT)/$$level-$$variant || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k signoff-stages || status=1; \
+	$(MAKE) --no-print-directory -k signoff-flat || status=1; \
 	exit $$status
+
+signoff-stages: stage-run-slice-a0 stage-run-top-a0 stage-run-slice-b0 stage-run-top-b0 stage-checks
+
+signoff-flat: stage-flat-a0 stage-flat-b0
+
+# Slice, each flow stage from the one before
+stage-slice-synth:
+	$(call stage,slice-synth,,$(SLICE_INPUTS),$(STAGE_MAKE) slice-synth)
+stage-slice-floorplan: stage-slice-synth
+	$(call stage,slice-floorplan,slice-synth,$(SLICE_INPUTS),$(STAGE_MAKE) slice-floorplan)
+stage-slice-place: stage-slice-floorplan
+	$(call stage,slice-place,slice-floorplan,$(SLICE_INPUTS),$(STAGE_MAKE) slice-place)
+stage-slice-cts: stage-slice-place
+	$(call stage,slice-cts,slice-place,$(SLICE_INPUTS),$(STAGE_MAKE) slice-cts)
+stage-slice-grt: stage-slice-cts
+	$(call stage,slice-grt,slice-cts,$(SLICE_INPUTS),$(STAGE_MAKE) slice-grt)
+stage-slice-route: stage-slice-grt
+	$(call stage,slice-route,slice-grt,$(SLICE_INPUTS),$(STAGE_MAKE) slice-route)
+stage-slice-final: stage-slice-route
+	$(call stage,slice-final,slice-route,$(SLICE_INPUTS),$(STAGE_MAKE) slice-final)
+stage-slice-close: stage-slice-final
+	$(call stage,slice-close,slice-final,$(SLICE_INPUTS) eco,$(STAGE_MAKE) slice-close)
+stage-slice-views: stage-slice-close
+	$(call stage,slice-views,slice-close,$(SLICE_INPUTS),$(STAGE_MAKE) slice-views)
+
+# Top, from the slice's A0 views
+stage-top-synth: stage-slice-views
+	$(call stage,top-synth,slice-views,$(TOP_INPUTS),$(STAGE_MAKE) top-synth)
+stage-top-floorplan: stage-top-synth
+	$(call stage,top-floorplan,top-synth,$(TOP_INPUTS),$(STAGE_MAKE) top-floorplan)
+stage-top-place: stage-top-floorplan
+	$(call stage,top-place,top-floorplan,$(TOP_INPUTS),$(STAGE_MAKE) top-place)
+stage-top-cts: stage-top-place
+	$(call stage,top-cts,top-place,$(TOP_INPUTS),$(STAGE_MAKE) top-cts)
+stage-top-route: stage-top-cts
+	$(call stage,top-route,top-cts,$(TOP_INPUTS),$(STAGE_MAKE) top-route)
+stage-top-final: stage-top-route
+	$(call stage,top-final,top-route,$(TOP_INPUTS),$(STAGE_MAKE) top-final)
+stage-top-close: stage-top-final
+	$(call stage,top-close,top-final,$(TOP_ECO_INPUTS),$(STAGE_MAKE) top-close)
+
+# B0 rounds on the frozen A0 databases
+stage-slice-b0: stage-slice-close
+	$(call stage,slice-b0,slice-close,$(SLICE_ECO_INPUTS),$(STAGE_MAKE) slice-b0)
+stage-slice-b0-views: stage-slice-b0
+	$(call stage,slice-b0-views,slice-b0,$(SLICE_ECO_INPUTS),$(STAGE_MAKE) slice-b0-views)
+stage-top-b0: stage-top-close stage-slice-b0-views
+	$(call stage,top-b0,top-close slice-b0-views,$(TOP_ECO_INPUTS),$(STAGE_MAKE) top-b0)
+
+# Sign-off of each level and variant
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -D variant=$(2) -j $(THREADS) --out $(SIGNOFF_OUT)/$(1)-$(2)
+stage-run-slice-a0: stage-slice-views
+	$(call stage,run-slice-a0,slice-views,$(SIGNOFF_INPUTS),$(call signoff_run,rsc_slice,a0))
+stage-run-top-a0: stage-top-close
+	$(call stage,run-top-a0,top-close slice-views,$(SIGNOFF_INPUTS),$(call signoff_run,rsc_top,a0))
+stage-run-slice-b0: stage-slice-b0-views
+	$(call stage,run-slice-b0,slice-b0-views,$(SIGNOFF_INPUTS),$(call signoff_run,rsc_slice,b0))
+stage-run-top-b0: stage-top-b0
+	$(call stage,run-top-b0,top-b0,$(SIGNOFF_INPUTS),$(call signoff_run,rsc_top,b0))
+
+# The project's checks on the A0 databases
+stage-checks: stage-top-close
+	$(call stage,checks,top-close slice-views,$(SIGNOFF_INPUTS),$(STAGE_MAKE) checks)
+
+# Flat timing reads the sign-off folders, so it follows the sign-off runs, whatever their verdict
+stage-flat-a0:
+	$(call stage,flat-a0,top-close slice-views,$(SIGNOFF_INPUTS),$(STAGE_MAKE) top-flat-timing FLAT_VARIANT=a0)
+stage-flat-b0:
+	$(call stage,flat-b0,top-b0 slice-b0-views,$(SIGNOFF_INPUTS),$(STAGE_MAKE) top-flat-timing FLAT_VARIANT=b0)

@@ -143,7 +143,7 @@ for `make model` only, `rumur` (`make model-tools` installs it).
 |---|---|
 | `bash .ci/run` | the test command: installs the Debian packages it uses, then `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks on the RTL of both levels, the slice through placement with its floorplan and scan check, and `signoff run --early` on the placed slice |
-| `make signoff` | every level from RTL to GDS with both B0 rounds, then `signoff run` on each level and variant, the project's checks and flat timing (hours) |
+| `make -j2 signoff` | every level from RTL to GDS with both B0 rounds, then `signoff run` on each level and variant, the project's checks and flat timing (hours); each stage is skipped when its inputs' content and its upstream stages are those of its last passing run in the build folder (`scripts/stage.sh`), so a stopped run restarts where it stopped, and stages without a path between them run side by side, `THREADS` threads each |
 | `make slice` | the slice from RTL to hand-off views, stage by stage (`slice-synth` to `slice-final`, then the closing round `slice-close` and `slice-views`) |
 | `make top-all` | the top from RTL to GDS, once the slice views exist |
 | `make slice-b0`, `make top-b0` | the B0 timing ECO round on the frozen A0 database |
