@@ -14,11 +14,15 @@ STAGE_MAKE = $(MAKE) -j1 --no-print-directory
 stage = scripts/stage.sh $(STAGES) $(1) "$(2)" "$(strip $(3))" $(4)
 
 # Inputs of each kind of stage, as paths of the repository
+# The slice's rounds read only the round scripts among eco/, and the top's build stages leave out its closing rounds
+# (mk/rsc_top_close.mk) and B0 round (mk/eco_top.mk), so that a change to the top's rounds redoes no earlier stage.
 SLICE_INPUTS := Makefile mk/rsc_slice.mk designs/rsc_slice.json rtl flow/lib flow/rsc_slice \
   constraints/rsc_slice.sdc scripts/check_floorplan.tcl
-SLICE_ECO_INPUTS := $(SLICE_INPUTS) mk/eco.mk eco
+SLICE_CLOSE_INPUTS := $(SLICE_INPUTS) eco/timing_round.tcl eco/lib.tcl eco/clock_window.tcl
+SLICE_ECO_INPUTS := $(SLICE_CLOSE_INPUTS) mk/eco.mk eco/b0_report.tcl
 TOP_INPUTS := Makefile mk/rsc_top.mk rtl flow/lib flow/rsc_top constraints/rsc_top.sdc
-TOP_ECO_INPUTS := $(TOP_INPUTS) mk/eco.mk eco
+TOP_CLOSE_INPUTS := $(TOP_INPUTS) mk/rsc_top_close.mk mk/eco.mk eco
+TOP_ECO_INPUTS := $(TOP_CLOSE_INPUTS) mk/eco_top.mk
 # Sign-off and the checks read the RTL, benches, models, descriptions and configurations as well
 SIGNOFF_INPUTS := Makefile mk rtl models tb tests designs signoff constraints scripts flow eco
 
@@ -56,7 +60,7 @@ stage-slice-route: stage-slice-grt
 stage-slice-final: stage-slice-route
 	$(call stage,slice-final,slice-route,$(SLICE_INPUTS),$(STAGE_MAKE) slice-final)
 stage-slice-close: stage-slice-final
-	$(call stage,slice-close,slice-final,$(SLICE_INPUTS) eco,$(STAGE_MAKE) slice-close)
+	$(call stage,slice-close,slice-final,$(SLICE_CLOSE_INPUTS),$(STAGE_MAKE) slice-close)
 stage-slice-views: stage-slice-close
 	$(call stage,slice-views,slice-close,$(SLICE_INPUTS),$(STAGE_MAKE) slice-views)
 
@@ -74,7 +78,7 @@ stage-top-route: stage-top-cts
 stage-top-final: stage-top-route
 	$(call stage,top-final,top-route,$(TOP_INPUTS),$(STAGE_MAKE) top-final)
 stage-top-close: stage-top-final
-	$(call stage,top-close,top-final,$(TOP_ECO_INPUTS),$(STAGE_MAKE) top-close)
+	$(call stage,top-close,top-final,$(TOP_CLOSE_INPUTS),$(STAGE_MAKE) top-close)
 
 # B0 rounds on the frozen A0 databases
 stage-slice-b0: stage-slice-close
