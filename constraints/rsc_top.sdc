@@ -103,6 +103,17 @@ set_input_delay {*}$ref_outside -min 0.0 [get_ports scan_in[3]]
 set_output_delay {*}$ref_outside -max [expr {0.4 * $ref_period}] [get_ports scan_out[3]]
 set_output_delay {*}$ref_outside -min 0.0 [get_ports scan_out[3]]
 
+# Scan data in the functional mode
+# A scan input reaches only the SI pins of scan flops, which take SI only with scan enable at 1; the functional mode
+# holds scan_en at 0, so no setup path from a scan input is true there, and hold stays timed. Flat timing of the
+# final netlists (scripts/flat_timing.tcl) checks in this mode that every endpoint that a scan input reaches is an SI
+# pin whose flop's SE pin is at 0, and fails otherwise. Without this, flat timing of run top-b0-run1 read -17.4 ps
+# from scan_in[33] into slice 3 at 1111 ps, a path that only carries data in shift mode.
+if {$mode eq "func" && ([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
+  # Scan inputs carry no functional data: setup false in the functional mode, hold kept
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # Resets
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock ref_clk 0.0 [get_ports ref_rst_n]

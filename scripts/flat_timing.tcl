@@ -91,6 +91,68 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Prove the functional mode's false path from the scan inputs
+# The top's SDC takes the setup paths from the scan inputs out in the functional mode (constraints/rsc_top.sdc, "Scan
+# data in the functional mode"). That is sound only if every endpoint that a scan input reaches, inside the slices too,
+# is a scan flop's SI pin and the mode's case analysis holds that flop's SE pin at 0. The walk follows every timing edge
+# from the ports, disabled ones included, to the pins that have none; any other endpoint or an SE pin not at 0 stops the
+# run. FLAT_FREE_SCAN_EN=1 leaves scan enable free, as a bad input that must fail here.
+if {$mode eq "func" && [setting FLAT_FREE_SCAN_EN 0]} {
+  unset_case_analysis [get_ports scan_en]
+}
+proc endpoints_from {ports} {
+  set seen [dict create]
+  set queue {}
+  foreach port $ports {
+    lappend queue [lindex [[sta::find_pin [get_full_name $port]] vertices] 0]
+  }
+  set ends {}
+  while {[llength $queue]} {
+    set vertex [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set pin [$vertex pin]
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set edges [$vertex out_edge_iterator]
+    set outs 0
+    while {[$edges has_next]} {
+      incr outs
+      lappend queue [lindex [[[$edges next] to_pin] vertices] 0]
+    }
+    $edges finish
+    if {!$outs} {
+      lappend ends $pin
+    }
+  }
+  return $ends
+}
+if {$mode eq "func"} {
+  set scan_inputs [get_ports {scan_in[*]}]
+  if {[llength $scan_inputs] != 36} {
+    fail "expected 36 scan inputs, found [llength $scan_inputs]"
+  }
+  set scan_ends [endpoints_from $scan_inputs]
+  set unproven {}
+  foreach pin $scan_ends {
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "SI"} {
+      lappend unproven "$name is no SI pin"
+      continue
+    }
+    set enable [get_pins -quiet [get_full_name [$pin instance]]/SE]
+    if {[llength $enable] != 1} {
+      lappend unproven "$name has no SE pin"
+    } elseif {[set value [sta::pin_sim_logic_value $enable]] ne "0"} {
+      lappend unproven "$name has SE at $value"
+    }
+  }
+  if {![llength $scan_ends] || [llength $unproven]} {
+    fail "the scan inputs' false path is unproven: [llength $unproven] of [llength $scan_ends] endpoints, such as [lrange $unproven 0 2]"
+  }
+  puts "flat: func scan inputs reach [llength $scan_ends] endpoints, each an SI pin with SE at 0"
+}
+
 # Check that every driver with a load has parasitics
 # Outputs that drive nothing, such as unused half-adder sums, have none and are left out.
 set failures {}
