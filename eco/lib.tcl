@@ -416,12 +416,32 @@ proc eco::pin_centre {bterm} {
   error "eco: port [$bterm getName] is not placed"
 }
 
+# Move some load pins of a net onto a buffer of their own, at the centre of the pins in at (their own by default)
+proc eco::move_loads {pins master name {at {}}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  if {![llength $at]} {
+    set at $pins
+  }
+  foreach pin $at {
+    # The timer's name of a pin escapes the brackets of a flattened instance name, which findITerm does not take
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco: no instance pin for [get_full_name $pin]"
+    }
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set location [list [expr {$x / [llength $at] / $dbu}] [expr {$y / [llength $at] / $dbu}]]
+  insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+}
+
 # Move the load pins that extraction puts over the slew limit onto a buffer of their own, at their centre
 # Only nets with at least min_loads such pins are split, since a single slow load sits at the end of a long wire
 # that a buffer beside it would not shorten.
 proc eco::split_slow_loads {master min_loads} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   sta::with_output_to_variable text { report_check_types -max_slew -violators }
   set by_net {}
   foreach line [split $text "\n"] {
@@ -433,21 +453,8 @@ proc eco::split_slow_loads {master min_loads} {
   set split 0
   dict for {net_name pins} $by_net {
     if {[llength $pins] < $min_loads} continue
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      # The timer's name of a pin escapes the brackets of a flattened instance name, which findITerm does not take
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} {
-        error "eco: no instance pin for [get_full_name $pin]"
-      }
-      set box [$iterm getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
     set name eco_split_$split
-    insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+    eco::move_loads $pins $master $name
     puts "eco: [llength $pins] slow loads of $net_name moved onto $name"
     incr split
   }

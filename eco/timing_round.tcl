@@ -145,6 +145,12 @@ set_dont_touch [get_cells $clock_cells]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $clock_cells] -filter "direction == output"]]
 puts "eco: [llength $clock_cells] clock tree cells and their nets set dont_touch"
 
+# A level's own changes before the repairs, from a script of its flow (ECO_PRE_REPAIR_TCL)
+if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+  eco::report_timing pre_repair
+}
+
 # Repair setup by sizing, Vt and buffers
 # Pin swaps and gate clones would change connections, and buffer removal would take cells of the
 # frozen netlist out, so those moves are left out of every round.
