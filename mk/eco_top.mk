@@ -10,7 +10,7 @@
 # library's 320 ps, which the frozen A0 top breaks on long nets (up to 1,072 ps flat, run top-a0-close4), and the
 # repair's estimate reads those nets 20 to 42% faster than their extraction (run top-a0-route2), so it aims at 224 ps.
 # As in the A0 top's second round, loads of slice outputs that read over 280 ps on the top alone are buffered at the
-# slice's pin (eco/slice_outputs.tcl), since the slice's output view reads them about 11% faster than flat timing.
+# wire's midpoint (eco/slice_outputs.tcl), since the slice's output view reads them about 11% faster than flat timing.
 ECO_TOP_FROZEN ?= $(TOP_A0_RESULTS)
 ECO_TOP_WORK ?= $(BUILD)/rsc_top/eco
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/rsc_top/b0

@@ -59,8 +59,8 @@ TOP_CLOSE_ROUND1 = $(TOP_WORK)/close_round1
 # which the top alone, with the slices as macros, can't measure: out_ready into u_fifo0's read gate read +13.0 ps in
 # the top's sign-off and -14.9 ps flat. The round therefore repairs setup to 40 ps and keeps hold buffers off paths
 # within 40 ps of it. The slice's output view reads the top's loads of slice 3's word bit 124 at 290.5 ps where flat
-# timing reads up to 323.4 ps, so the round buffers, at the slice's pin, the loads of slice outputs that read over
-# 280 ps on the top alone (eco/slice_outputs.tcl; two nets on that top).
+# timing reads up to 323.4 ps, so the round buffers, halfway along the wire, the loads of slice outputs that read over
+# 280 ps on the top alone (eco/slice_outputs.tcl; two nets on that top, both tied low inside the slice).
 # It takes the first round's settings; the later assignments on the command line win.
 TOP_CLOSE2_ORFS = $(TOP_CLOSE_ORFS) \
   ECO_START=$(abspath $(TOP_CLOSE_ROUND1))/6_final.odb \

@@ -51,6 +51,12 @@ scheme = "reset"
 from = ["rst_n", "ref_rst_n"]
 reason = "outside resets, asserted asynchronously and released through reset synchronizers"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan data into the slices' chains: the functional mode holds scan_en at 0, so no flop takes it, and the SDC takes its setup out; flat timing checks that every endpoint that a scan input reaches is an SI pin with SE at 0"
+
 [[allow]]
 what = "unread_input"
 names = ["in_data[125]", "in_data[124]", "in_data[123]", "in_data[122]", "in_data[121]", "in_data[120]", "in_data[119]", "in_data[118]", "in_data[117]", "in_data[116]", "in_data[115]", "in_data[114]", "in_data[113]", "in_data[112]", "in_data[111]", "in_data[110]", "in_data[109]", "in_data[108]", "in_data[107]", "in_data[106]", "in_data[105]"]
