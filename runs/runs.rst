@@ -195,6 +195,50 @@ table.
      - 19,378
      - 48.1% (sign-off)
      - Top B0 run 1
+   * - top-a0-close6
+     - rsc_top
+     - second closing round again on round 1 of top-a0-close5, 40 ps setup margin, buffers at the slice pins; final, extracted
+     - +6.1 (flat)
+     - 0
+     - +8.1 (flat)
+     - 0
+     - 0 router violations; one slew pin at 328.8 ps; sign-off stopped after its first groups
+     - not read
+     - not read
+     - Top A0 closing round 6
+   * - top-a0-close7
+     - rsc_top
+     - as top-a0-close6 with the buffers halfway; final, extracted, signed off
+     - +27.9 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0 router violations; SIGNOFF PASS rsc_top-a0; flat timing passes in both modes
+     - 19,380
+     - 48.1% (sign-off)
+     - Top A0 closing round 7
+   * - top-b0-run2
+     - rsc_top
+     - B0, one round on top-a0-close7, final, extracted (1111 ps)
+     - +9.0 (round's report)
+     - 0
+     - +10.0 (round's report)
+     - 0
+     - 0 router violations; flat func setup -18.1 ps; its sign-off stopped after routing (superseded)
+     - 19,381
+     - not read
+     - Top B0 run 2
+   * - top-b0-run3
+     - rsc_top
+     - B0, one round with 40 ps margins on top-a0-close7, final, extracted (1111 ps), partial sign-off
+     - +42.2 (sign-off, partial)
+     - 0
+     - +10.0 (sign-off, partial)
+     - 0
+     - 0 router violations; flat timing passes in both modes
+     - 19,381
+     - not read
+     - Top B0 run 3
    * - top-a0-rebuild1
      - rsc_top
      - final (base), closing round stopped in its route

@@ -48,19 +48,19 @@ rsc_top-a0,bench_inorder_latency_cycles,12
 rsc_top-a0,bench_segments_per_cycle,1
 rsc_top-a0,bench_workload_end_ns,16583.5
 rsc_top-a0,bench_workload_start_ns,497.5
-rsc_top-a0,cell_area_um2,3245.86
+rsc_top-a0,cell_area_um2,3246.35
 rsc_top-a0,core_area_um2,148227
 rsc_top-a0,die_area_um2,150155
-rsc_top-a0,excepted_endpoints,20
-rsc_top-a0,exceptions,9
-rsc_top-a0,hold_slack_ns,0.010022
+rsc_top-a0,excepted_endpoints,56
+rsc_top-a0,exceptions,10
+rsc_top-a0,hold_slack_ns,0.009606
 rsc_top-a0,max_delays_ns,11.149
 rsc_top-a0,period_ns,1.149
 rsc_top-a0,power_mw,190.94
-rsc_top-a0,setup_slack_ns,0.009242
+rsc_top-a0,setup_slack_ns,0.027931
 rsc_top-a0,synth_cells,14979
-rsc_top-a0,timed_endpoints,20296
-rsc_top-a0,wire_length_um,288132
+rsc_top-a0,timed_endpoints,20260
+rsc_top-a0,wire_length_um,288137
 rsc_top-b0,bench_backlog_stall_cycles,124
 rsc_top-b0,bench_cycles,14584
 rsc_top-b0,bench_idle_end_ns,7750

@@ -9,33 +9,37 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 
 ![Routed slice](runs/slice-a0-routed.png)
 
-![Routed top, A0 (run top-a0-close5)](runs/top-a0-close5-routed.png)
+![Routed top, A0 (run top-a0-close7)](runs/top-a0-close7-routed.png)
 
-**State: both levels are signed off at A0 and B0; flat timing across the hierarchy and the release backlog of
-design review R37 are open.** `signoff run` gives SIGNOFF PASS on all four: rsc_slice-a0 on the closed A0 slice of
-run slice-a0-rebuild2 (setup +6.1 ps, hold +8.1 ps at 1149 ps), rsc_slice-b0 on its B0 rounds (run
-slice-b0-rebuild2: +33.9 ps and +10.0 ps at 1111 ps, 1.28% of cells touched), rsc_top-a0 on the top of run
-top-a0-close5 (setup +9.2 ps, hold +10.0 ps, IR drop 1.065%, 190.94 mW with the slices' own power) and rsc_top-b0
-on its B0 round (run top-b0-run1: +24.8 ps and +10.0 ps at 1111 ps, 0.17% of cells touched). The tops' runs were
-made again at commit `d502615`, once each slice had its own sign-off, and those are the runs quoted here.
-The top's closing rounds take the clock tree's non-default rule off the nets that keep their wires and reroute the
-nets that the router's markers name in a new session (commits `e570c7a`, `dca3b28` and `4377844`). The first of the
-two rounds of run top-a0-close5 was finished from a scratch session that ran that repair on the round's failed
-database; `make top-close` as committed at `4377844` ran the same steps in one go on a copy of the same base and built
-the signed-off top byte for byte (run top-a0-close5-repeat). `make signoff` has not been run in one go from a clean
-checkout: each level was built by its own targets from committed files.
-Flat timing of the levels (`make top-flat-timing`) fails in both variants: at A0, -14.9 ps of functional setup on
-the `out_ready` port path into `u_fifo0`'s read gate, timed against the flat mean clock arrival where the top's own
-sign-off reads +13.0 ps; at B0, -17.4 ps on the `scan_in[33]` path into slice 3, which carries scan data that the
-flops take only in shift mode; in both, 6 of the top's queue flops behind slice 3's outputs 0.3 to 3.4 ps over the
-320 ps slew limit. Hold, skew (84.5 ps slow, 96.0 ps fast) and insertion (532.3 ps) pass.
+**State: both levels are signed off at A0 and the slice at B0; the B0 top has a partial sign-off only; flat timing
+passes at A0 and B0; the release backlog of design review R37 is open.** `signoff run` gives SIGNOFF PASS rsc_slice-a0 on the
+closed A0 slice of run slice-a0-rebuild2 (setup +6.1 ps, hold +8.1 ps at 1149 ps), rsc_slice-b0 on its B0 rounds
+(run slice-b0-rebuild2: +33.9 ps and +10.0 ps at 1111 ps, 1.28% of cells touched) and rsc_top-a0 on the top of run
+top-a0-close7 (setup +27.9 ps, hold +9.6 ps, IR drop 1.065%, 190.94 mW with the slices' own power). The B0 top of run top-b0-run3, the B0 round on that top, has had `signoff run --only parasitics,slack,electrical` (SIGNOFF PARTIAL: setup +42.2 ps, hold +10.0 ps at 1111 ps, 0.22% of cells touched); its full sign-off has not been run.
+Flat timing of the levels (`make top-flat-timing`) passes in both modes at A0 (top-a0-close7 with
+slice-a0-rebuild2: func setup +6.1 ps, hold +8.1 ps, no slew miss; skew 84.6 ps slow and 96.3 ps fast, insertion
+532.5 ps) and at B0 (top-b0-run3 with slice-b0-rebuild2: func setup +15.8 ps, hold +10.0 ps, no slew miss; skew
+84.3 and 96.4 ps, insertion 532.6 ps). The B0 round before it, with the slices' 25 ps margin (run top-b0-run2), put
+a hold buffer on `out_ready` and read -18.1 ps flat; the top's B0 round now works to 40 ps and keeps hold buffers off
+paths within 40 ps (commit `1048f73`).
+The second A0 closing round now repairs setup to 40 ps, since flat timing takes a port's budget against the mean
+clock arrival of all 29,880 registers, the slices' included, and reads the `out_ready` paths about 28 ps worse than
+the top alone; it buffers halfway along the wire the loads of the two slice outputs that read over 280 ps on the top
+alone (both tied low inside the slice, which the slice's view reads 11% faster than flat timing). The top's SDC takes
+setup from the scan inputs out in the functional sign-off mode, hold kept, and flat timing proves on the final
+netlists that every endpoint that a scan input reaches is an SI pin with SE at 0.
+`make signoff` now skips each stage whose inputs' content matches its last passing run (`scripts/stage.sh`), so that
+it restarts where it stopped. It has not yet run to its end from a clean checkout: in a fresh clone at commits
+`709f207` to `9b105c0` it passed the slice's synthesis, floorplan, placement, clock tree and global route, and the
+kernel, out of memory beside this session's top runs, killed its slice route three times (it was set to go first).
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
-committed at `ec3cbac`, the B0 slice figures from `ffa63f4` with the round script of `769bc5c`, the top's from
-commit `dca3b28` (runs top-a0-close5 and top-b0-run1, the base top from `a9bc5c3`) with their sign-off at `d502615`, the
-flat figures from the flat script of `de7bc31`. The databases of the top's earlier sign-off (run top-a0-close4, SIGNOFF PASS rsc_top-a0 against slice
-views without input slew limits) went with their machine; its records stay in `runs/`.
+committed at `ec3cbac`, the B0 slice figures from `ffa63f4` with the round script of `769bc5c`, the top's A0 from
+commit `9b105c0` (run top-a0-close7: the first round of run top-a0-close5 from `dca3b28`, the base top from
+`a9bc5c3`, and the second round again), the B0 top from `1048f73` (run top-b0-run3), the flat figures from the flat
+script of `84a5789`. The top of run top-a0-close5 and its B0 round top-b0-run1, both signed off at `d502615` with
+the SDC before the scan false path, are superseded; their records stay in `runs/`.
 
 ## Targets and results
 
@@ -53,14 +57,14 @@ views without input slew limits) went with their machine; its records stay in `r
 | Slice DRC, LVS, IR drop | clean; 0.6% drop in the slice | pass | rsc_slice-a0 sign-off (slice-a0-route4) |
 | Slice utilization | 52% | 52.2% placed, 53.7% routed | slice-a0-route4 |
 | Slice clock insertion | 270 ps budget inside the slice | 214.3 ps mean, 34 ps spread (slow, late, extracted); 218.2 ps to the latest register in flat timing | slice-a0-route4, top-a0-route3 |
-| SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 19,378, B0 0.0% | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close5, B0 from the round's report of top-b0-run1 |
-| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close5 |
-| Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close5 |
-| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched. Top: one round of 0.17% of cells (25 resized), SIGNOFF PASS rsc_top-b0 with setup +24.8 ps, hold +10.0 ps, no slew miss, IR drop 1.087% | slice-b0-run3, rsc_slice-b0 sign-off; top-b0-run1, rsc_top-b0 sign-off |
-| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +9.2 ps (func, SS), hold +10.0 ps (FF), no slew or capacitance miss against slice views that hold each input to 320 ps | rsc_top-a0 sign-off (top-a0-close5) |
-| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | skew 84.5 ps slow and 96.0 ps fast, insertion 532.3 ps slow; func hold +8.1 ps, shift setup +3,643.5 ps and hold +8.1 ps; func setup -14.9 ps from `out_ready` into `u_fifo0`'s read gate, against the flat mean clock arrival (**open**); 6 queue flops behind slice 3's outputs 0.3 to 3.4 ps over 320 ps in both modes (**open**); slice pins 311.3 to 316.1 ps slow against the plan's 290 ps. B0 at 1111 ps: func setup -17.4 ps from `scan_in[33]` into slice 3, a scan path that only shift mode uses (**open**), the same 6 slew pins, hold +10.0 ps, skew 84.4 and 96.4 ps, insertion 532.6 ps | `make top-flat-timing` on top-a0-close5 and slice-a0-rebuild2; B0 on top-b0-run1 and slice-b0-rebuild2 |
-| Idle power | at most 15% of the workload | 3.2% (standard cells 2.16 of 67.37 mW, every pin annotated) | `make check-idle-power` on top-a0-close5 and slice-a0-rebuild2, extracted |
-| Top static IR drop, DRC, LVS | 1.4% top share; clean | DRC and LVS pass; drop 0.948% (VDD) and 1.065% (VSS), with each slice's power from its own run (190.94 mW in all); the DRC deck ran on 313 of the die's 1,564 windows | rsc_top-a0 sign-off (top-a0-close5) |
+| SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 19,380, B0 0.0% | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close7, B0 from the round's report of top-b0-run2 |
+| Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close7 |
+| Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close7 |
+| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched. Top: one round of 0.22% of cells (37 resized, 1 added) on top-a0-close7; partial sign-off (parasitics, slack, electrical): setup +42.2 ps, hold +10.0 ps, no slew miss; full sign-off not run (**open**) | slice-b0-run3, rsc_slice-b0 sign-off; top-b0-run3, `signoff run --only parasitics,slack,electrical` |
+| Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +27.9 ps (func, SS), hold +9.6 ps (FF), no slew or capacitance miss against slice views that hold each input to 320 ps | rsc_top-a0 sign-off (top-a0-close7) |
+| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | A0 passes in both modes: func setup +6.1 ps and hold +8.1 ps, shift setup +3,643.5 ps and hold +8.1 ps, no slew miss, skew 84.6 ps slow and 96.3 ps fast, insertion 532.5 ps slow; slice pins 311.3 to 316.2 ps slow against the plan's 290 ps (reported). B0 at 1111 ps passes in both modes: func setup +15.8 ps, shift +3,643.5 ps, hold +10.0 ps, no slew miss, skew 84.3 and 96.4 ps, insertion 532.6 ps | `make top-flat-timing` on top-a0-close7 and slice-a0-rebuild2; B0 on top-b0-run3 and slice-b0-rebuild2 |
+| Idle power | at most 15% of the workload | 3.2% (standard cells 2.16 of 67.37 mW, every pin annotated); not run again on top-a0-close7, which differs from it by 4 added and 8 resized cells | `make check-idle-power` on top-a0-close5 and slice-a0-rebuild2, extracted |
+| Top static IR drop, DRC, LVS | 1.4% top share; clean | DRC and LVS pass; worst drop 1.065% of the supply (7.458 mV), with each slice's power from its own run (190.94 mW in all); the DRC deck ran on 313 of the die's 1,564 windows | rsc_top-a0 sign-off (top-a0-close7) |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
 | Ordering models | no counterexample | both pass; every switched-off path gives one | `make model`, `make model-variants` |
 
@@ -97,13 +101,18 @@ views without input slew limits) went with their machine; its records stay in `r
 - The slice's views time its inputs with an ideal driver. Flat, the top's BUFx3 repeaters drive slice 3's long
   `scan_in[3]` net, and the functional mode reads -7.8 ps of setup from `scan_in[31]` (run top-a0-close4) where the
   top's sign-off reads +96.6 ps. The path carries scan data, which the flops take only in shift mode (+4,045.1 ps);
-  no exception is written for it. An input buffer at each slice port, or stronger repeaters at the top, would
-  close it. The views of commit `ffff49c` on hold each slice input to 320 ps of slew, so that the top's own repair
+  since commit `84a5789` the SDC takes setup from the scan inputs out in the functional mode, and flat timing checks
+  that the scan inputs reach only SI pins with SE at 0. The views of commit `ffff49c` on hold each slice input to 320 ps of slew, so that the top's own repair
   sees those nets, but their setup and hold checks stay scalar, taken with an ideal driver.
 - The slice's output model reads its outputs faster than the flat design: 37 of the top's queue flops behind slice
   outputs read near 344 ps of slew flat and 213.8 to 313 ps in the top alone (run top-a0-close4), so the top's own
-  sign-off can pass a slew that flat timing fails; on top-a0-close5, 6 such flops behind slice 3 are 0.3 to 3.4 ps
-  over the limit flat.
+  sign-off can pass a slew that flat timing fails; on top-a0-close5, 6 such flops behind slice 3 were 0.3 to 3.4 ps
+  over the limit flat. The two nets over 280 ps on the top alone carry word bits that the slice ties low, so the
+  view has no arc to them; the top's rounds buffer those loads halfway along the wire (`eco/slice_outputs.tcl`), a
+  rule taken from one top's figures (280 ps on the top alone against 320 ps flat) and not derived for other nets.
+- Flat timing reads port paths against the mean clock arrival of every register, the slices' included, about 28 ps
+  later than the top alone measures it; the top's rounds keep 40 ps of setup margin for it rather than timing the
+  ports against the engine's mean, which the top alone, with the slices as macros, can't measure.
 - The router's iterations run over the whole die in every closing round: 2 h 00 min for 580 changed nets on 6
   threads (run top-a0-close1), 73 min for 40 on 8 (run top-a0-close4), and on the slower machine of run
   top-a0-close5 about 13 minutes a full pass on 8 threads, however few nets changed.
