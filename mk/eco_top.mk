@@ -11,11 +11,10 @@
 # repair's estimate reads those nets 20 to 42% faster than their extraction (run top-a0-route2), so it aims at 224 ps.
 # As in the A0 top's second round, loads of slice outputs that read over 280 ps on the top alone are buffered at the
 # wire's midpoint (eco/slice_outputs.tcl), since the slice's output view reads them about 11% faster than flat timing.
-# Setup is repaired to 40 ps and hold buffers kept off paths within 40 ps, as in the A0 top's second round, since flat
-# timing reads the out_ready port path about 27 ps worse than the top alone: with the slices' 25 ps margin and no
-# hold margin, the round of run top-b0-run2 put a hold buffer on that path, read +9.0 ps after extraction, and flat
-# timing read -18.1 ps into u_out_fifo.read_addr[6].
-ECO_TOP_MARGIN_PS := 40
+# Setup is repaired to 40 ps and hold buffers kept off paths within 40 ps (TOP_FLAT_MARGINS, mk/rsc_top_close.mk), as
+# in the A0 top's second round, since flat timing reads the out_ready port path about 27 ps worse than the top alone:
+# with the slices' 25 ps margin and no hold margin, the round of run top-b0-run2 put a hold buffer on that path, read
+# +9.0 ps after extraction, and flat timing read -18.1 ps into u_out_fifo.read_addr[6].
 ECO_TOP_FROZEN ?= $(TOP_A0_RESULTS)
 ECO_TOP_WORK ?= $(BUILD)/rsc_top/eco
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/rsc_top/b0
@@ -35,10 +34,9 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_START=$(abspath $(ECO_TOP_FROZEN))/6_final.odb \
   ECO_START_SPEF=$(abspath $(ECO_TOP_FROZEN))/6_final.spef \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
-  ECO_SETUP_MARGIN_PS=$(ECO_TOP_MARGIN_PS) ECO_HOLD_SETUP_MARGIN_PS=$(ECO_TOP_MARGIN_PS) ECO_HOLD_MARGIN_PS=10 \
-  ECO_DISPLACEMENT_UM=5 \
+  ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 \
   ECO_ESTIMATE=placement ECO_SLEW_MARGIN_PCT=30 ECO_SPLIT_MIN_LOADS=4 ECO_SKIP_BUFFERING=1 ECO_LONG_WIRE_UM=150 \
-  ECO_CLEAR_NDR=1 ECO_PRE_REPAIR_TCL=$(CURDIR)/eco/slice_outputs.tcl ECO_SLICE_OUT_SLEW_PS=280 \
+  ECO_CLEAR_NDR=1 $(TOP_FLAT_MARGINS) \
   $(ECO_ARGS)
 
 top-b0: ## top B0: timing round on the frozen A0 top with the B0 slice, then fill, extraction, reports and GDS

@@ -61,13 +61,15 @@ TOP_CLOSE_ROUND1 = $(TOP_WORK)/close_round1
 # within 40 ps of it. The slice's output view reads the top's loads of slice 3's word bit 124 at 290.5 ps where flat
 # timing reads up to 323.4 ps, so the round buffers, halfway along the wire, the loads of slice outputs that read over
 # 280 ps on the top alone (eco/slice_outputs.tcl; two nets on that top, both tied low inside the slice).
+# These margins and the slice output buffers serve the top's B0 round as well (mk/eco_top.mk).
+TOP_FLAT_MARGINS = ECO_SETUP_MARGIN_PS=40 ECO_HOLD_SETUP_MARGIN_PS=40 \
+  ECO_PRE_REPAIR_TCL=$(CURDIR)/eco/slice_outputs.tcl ECO_SLICE_OUT_SLEW_PS=280
 # It takes the first round's settings; the later assignments on the command line win.
 TOP_CLOSE2_ORFS = $(TOP_CLOSE_ORFS) \
   ECO_START=$(abspath $(TOP_CLOSE_ROUND1))/6_final.odb \
   ECO_START_SPEF=$(abspath $(TOP_CLOSE_ROUND1))/6_final.spef \
   ECO_CLOCK_WINDOW="slow 136 216 8" ECO_CLOCK_FLOOR="fast 85 156 95" \
-  ECO_SETUP_MARGIN_PS=40 ECO_HOLD_SETUP_MARGIN_PS=40 \
-  ECO_PRE_REPAIR_TCL=$(CURDIR)/eco/slice_outputs.tcl ECO_SLICE_OUT_SLEW_PS=280
+  $(TOP_FLAT_MARGINS)
 
 top-close-round2: top-check-views ## Top: second closing round, from the first one's extraction
 	@test -f $(TOP_CLOSE_ROUND1)/6_final.spef || { echo "top: no first closing round in $(TOP_CLOSE_ROUND1)"; exit 1; }
