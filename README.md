@@ -160,7 +160,7 @@ for `make model` only, `rumur` (`make model-tools` installs it).
 | `make model` | the Murphi models of the flow rules and the slice pipeline (outside CI) |
 | `signoff run signoff/rsc_slice.toml` | sign-off of the slice (`-D variant=b0` for B0); then the top |
 
-CI (`.ci/run`, empty HOME) passed in 1,747 s (about 29 minutes, beside other runs) in a fresh clone of commit `cbda3ca` on this machine, with the new bench. It does not
+CI (`.ci/run`, empty HOME) passed in 1,530 s (about 26 minutes, beside the slice flow of `make -j2 signoff`) in a fresh clone of commit `2994794` on a newly laid machine with an empty `/var/cache`. It does not
 yet run `signoff run --early` on the top, because the top's synthesis needs the slice's
 Liberty view, which only a routed slice gives; run it by hand with `signoff run signoff/rsc_top.toml --early
 build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v`, which passes lock, sdc, constrained and exceptions.
