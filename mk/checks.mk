@@ -8,7 +8,8 @@ CHECK_TOP_RESULTS ?= $(TOP_A0_RESULTS)
 RUN_CHECK := scripts/run_check.sh
 
 # Designs under check (netlists, or databases where a script accepts them)
-RESET_NETLIST ?= $(CHECK_TOP_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.v
+# The synthesized netlists of the base flow: the closing rounds keep no synthesis output in their own folders
+RESET_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.v
 SLICE_SCAN_DESIGN ?= $(CHECK_SLICE_RESULTS)/6_final.odb
 TOP_SCAN_DESIGN ?= $(CHECK_TOP_RESULTS)/6_final.odb $(CHECK_SLICE_RESULTS)/6_final.odb
 SLICE_FINAL_DESIGN ?= $(CHECK_SLICE_RESULTS)/6_final.odb
