@@ -28,10 +28,14 @@ the top alone; it buffers halfway along the wire the loads of the two slice outp
 alone (both tied low inside the slice, which the slice's view reads 11% faster than flat timing). The top's SDC takes
 setup from the scan inputs out in the functional sign-off mode, hold kept, and flat timing proves on the final
 netlists that every endpoint that a scan input reaches is an SI pin with SE at 0.
-`make signoff` now skips each stage whose inputs' content matches its last passing run (`scripts/stage.sh`), so that
-it restarts where it stopped. It has not yet run to its end from a clean checkout: in a fresh clone at commits
-`709f207` to `9b105c0` it passed the slice's synthesis, floorplan, placement, clock tree and global route, and the
-kernel, out of memory beside this session's top runs, killed its slice route three times (it was set to go first).
+`make signoff` skips each stage whose inputs' content matches its last passing run (`scripts/stage.sh`), so that
+it restarts where it stopped. On a newly laid machine, from the checkout of commit `2994794` with an empty build
+folder, `make -j2 signoff` (run clean-signoff1) built both levels and both variants to GDS, and every flow stage
+repeated the figures of the runs that it replaces (router violations iteration by iteration, cells added, slacks).
+Its sign-off runs gave SIGNOFF PASS rsc_slice-a0, rsc_slice-b0 and rsc_top-a0, every figure equal to
+`runs/signoff.csv`. Two stages did not pass: the B0 top's sign-off was killed out of memory by a third job started
+beside it by hand, and the checks stage's reset check on netlists read a netlist that the closing rounds' folder
+does not hold (mended in `982f3d6`); so `make signoff` has not yet run to its end without a failure.
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
