@@ -239,6 +239,17 @@ table.
      - 19,381
      - not read
      - Top B0 run 3
+   * - clean-signoff1
+     - both
+     - ``make -j2 signoff`` from a clean checkout of ``2994794``: both levels and variants to GDS and sign-off
+     - +27.9 (top A0 sign-off)
+     - 0
+     - +9.6 (top A0 sign-off)
+     - 0
+     - every flow figure as before; SIGNOFF PASS rsc_slice-a0, rsc_slice-b0, rsc_top-a0; B0 top sign-off killed out of memory; reset check on netlists failed (mended)
+     - 19,380 (top), 46,878 (slice)
+     - 48.1% (top sign-off)
+     - Clean sign-off 1
    * - top-a0-rebuild1
      - rsc_top
      - final (base), closing round stopped in its route
@@ -397,14 +408,3 @@ Function runs on the RTL, by ``signoff run signoff/rsc_top.toml --only lock,desi
      - pass
      - 1.0
      - 12 cycles
-   * - clean-signoff1
-     - both
-     - ``make -j2 signoff`` from a clean checkout of ``2994794``: both levels and variants to GDS and sign-off
-     - +27.9 (top A0 sign-off)
-     - 0
-     - +9.6 (top A0 sign-off)
-     - 0
-     - every flow figure as before; SIGNOFF PASS rsc_slice-a0, rsc_slice-b0, rsc_top-a0; B0 top sign-off killed out of memory; reset check on netlists failed (mended)
-     - 19,380 (top), 46,878 (slice)
-     - 48.1% (top sign-off)
-     - Clean sign-off 1
