@@ -110,3 +110,28 @@ Stages that did not pass
      vt_mix: PASS rsc_top SLVT 0.0% of 19380 cells (limit 32.0%)
      clock_gating: PASS rsc_slice 6276 of 6280 flops gated, 99.9% (at least 90.0%)
      clock_gating: PASS rsc_top 4553 of 4700 flops gated, 96.9% (at least 90.0%)
+
+The B0 top's sign-off
+---------------------
+
+The third job of the list above ran to its end on the build of this run, at commit ``2994794`` (02:33 to 03:27 UTC,
+6 threads); its whole log is ``runs/signoff/rsc_top-b0-clean-signoff1.txt``::
+
+   PASS  slack        42 of 42 items passed, 93 s
+   PASS  drc          3 of 3 items passed, 3316 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rsc_top-b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures: setup +42.2 ps (func, SS), hold +10.0 ps (FF) at 1111 ps, 194.92 mW, 0.22% of cells touched, 20,260
+timed endpoints, 10 exceptions. They took the place of the figures of run top-b0-run1 in ``runs/signoff.csv``.
+
+Flat timing on it, ``make top-flat-timing FLAT_VARIANT=b0 FLAT_TOP=build/signoff/rsc_top-b0-record`` with the
+slice's B0 sign-off folder of this run, repeated run top-b0-run3::
+
+   flat: func worst setup slack 15.8 ps, worst hold slack 10.0 ps
+   flat: func 0 pins over their slew limit
+   flat: func slow 29880 registers, insertion 532.6 ps, skew 84.3 ps
+   flat: func fast 29880 registers, insertion 368.2 ps, skew 96.4 ps
+   FLAT PASS: func
+   flat: shift worst setup slack 3643.5 ps, worst hold slack 10.0 ps
+   FLAT PASS: shift

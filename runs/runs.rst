@@ -246,7 +246,7 @@ table.
      - 0
      - +9.6 (top A0 sign-off)
      - 0
-     - every flow figure as before; SIGNOFF PASS rsc_slice-a0, rsc_slice-b0, rsc_top-a0; B0 top sign-off killed out of memory; reset check on netlists failed (mended)
+     - every flow figure as before; SIGNOFF PASS rsc_slice-a0, rsc_slice-b0, rsc_top-a0, and rsc_top-b0 in a hand-started run after make's was killed out of memory; reset check on netlists failed (mended)
      - 19,380 (top), 46,878 (slice)
      - 48.1% (top sign-off)
      - Clean sign-off 1

@@ -69,17 +69,17 @@ rsc_top-b0,bench_inorder_latency_cycles,12
 rsc_top-b0,bench_segments_per_cycle,1
 rsc_top-b0,bench_workload_end_ns,16583.5
 rsc_top-b0,bench_workload_start_ns,497.5
-rsc_top-b0,cell_area_um2,3246.3
+rsc_top-b0,cell_area_um2,3246.65
 rsc_top-b0,core_area_um2,148227
 rsc_top-b0,die_area_um2,150155
-rsc_top-b0,eco_touched_pct,0.165136
-rsc_top-b0,excepted_endpoints,20
-rsc_top-b0,exceptions,9
-rsc_top-b0,hold_slack_ns,0.010022
+rsc_top-b0,eco_touched_pct,0.221867
+rsc_top-b0,excepted_endpoints,56
+rsc_top-b0,exceptions,10
+rsc_top-b0,hold_slack_ns,0.010021
 rsc_top-b0,max_delays_ns,11.111
 rsc_top-b0,period_ns,1.111
-rsc_top-b0,power_mw,194.917
-rsc_top-b0,setup_slack_ns,0.024788
+rsc_top-b0,power_mw,194.919
+rsc_top-b0,setup_slack_ns,0.042198
 rsc_top-b0,synth_cells,14979
-rsc_top-b0,timed_endpoints,20296
-rsc_top-b0,wire_length_um,288135
+rsc_top-b0,timed_endpoints,20260
+rsc_top-b0,wire_length_um,288120

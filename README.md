@@ -11,11 +11,12 @@ segment. Each slice keeps 128 flows with up to eight held segments each, in eigh
 
 ![Routed top, A0 (run top-a0-close7)](runs/top-a0-close7-routed.png)
 
-**State: both levels are signed off at A0 and the slice at B0; the B0 top has a partial sign-off only; flat timing
-passes at A0 and B0; the release backlog of design review R37 is open.** `signoff run` gives SIGNOFF PASS rsc_slice-a0 on the
+**State: both levels are signed off at A0 and at B0; flat timing
+passes at A0 and B0; `make signoff` from a clean checkout built and signed off every level but has not yet ended
+without a failed stage; the release backlog of design review R37 is open.** `signoff run` gives SIGNOFF PASS rsc_slice-a0 on the
 closed A0 slice of run slice-a0-rebuild2 (setup +6.1 ps, hold +8.1 ps at 1149 ps), rsc_slice-b0 on its B0 rounds
 (run slice-b0-rebuild2: +33.9 ps and +10.0 ps at 1111 ps, 1.28% of cells touched) and rsc_top-a0 on the top of run
-top-a0-close7 (setup +27.9 ps, hold +9.6 ps, IR drop 1.065%, 190.94 mW with the slices' own power). The B0 top of run top-b0-run3, the B0 round on that top, has had `signoff run --only parasitics,slack,electrical` (SIGNOFF PARTIAL: setup +42.2 ps, hold +10.0 ps at 1111 ps, 0.22% of cells touched); its full sign-off has not been run.
+top-a0-close7 (setup +27.9 ps, hold +9.6 ps, IR drop 1.065%, 190.94 mW with the slices' own power). The B0 round on that top gives SIGNOFF PASS rsc_top-b0 (run clean-signoff1, which repeats run top-b0-run3: setup +42.2 ps, hold +10.0 ps at 1111 ps, 0.22% of cells touched, 194.92 mW).
 Flat timing of the levels (`make top-flat-timing`) passes in both modes at A0 (top-a0-close7 with
 slice-a0-rebuild2: func setup +6.1 ps, hold +8.1 ps, no slew miss; skew 84.6 ps slow and 96.3 ps fast, insertion
 532.5 ps) and at B0 (top-b0-run3 with slice-b0-rebuild2: func setup +15.8 ps, hold +10.0 ps, no slew miss; skew
@@ -35,13 +36,15 @@ repeated the figures of the runs that it replaces (router violations iteration b
 Its sign-off runs gave SIGNOFF PASS rsc_slice-a0, rsc_slice-b0 and rsc_top-a0, every figure equal to
 `runs/signoff.csv`. Two stages did not pass: the B0 top's sign-off was killed out of memory by a third job started
 beside it by hand, and the checks stage's reset check on netlists read a netlist that the closing rounds' folder
-does not hold (mended in `982f3d6`); so `make signoff` has not yet run to its end without a failure.
+does not hold (mended in `982f3d6`); so `make signoff` has not yet run to its end without a failure. The third
+job, the full `signoff run` of the B0 top on the same build with `--record`, gave SIGNOFF PASS rsc_top-b0 and wrote
+its figures to `runs/signoff.csv` in place of those of the superseded run top-b0-run1; flat timing on it passes.
 Every figure below names its run; the runs are described in `runs/`, and every open item stands in
 `signoff/pending` with its figure. RTL freeze is declared at commit `9e31417` (later RTL changes need a reason
 from a report, a review or a failing test, named in the commit). The slice A0 figures come from the flows as
 committed at `ec3cbac`, the B0 slice figures from `ffa63f4` with the round script of `769bc5c`, the top's A0 from
 commit `9b105c0` (run top-a0-close7: the first round of run top-a0-close5 from `dca3b28`, the base top from
-`a9bc5c3`, and the second round again), the B0 top from `1048f73` (run top-b0-run3), the flat figures from the flat
+`a9bc5c3`, and the second round again), the B0 top from `1048f73` (run top-b0-run3, signed off in run clean-signoff1 at `2994794`), the flat figures from the flat
 script of `84a5789`. The top of run top-a0-close5 and its B0 round top-b0-run1, both signed off at `d502615` with
 the SDC before the scan false path, are superseded; their records stay in `runs/`.
 
@@ -64,9 +67,9 @@ the SDC before the scan false path, are superseded; their records stay in `runs/
 | SLVT share | at most 32% per level, 20% planned at A0 | slice 13.3% of 46,878 cells, B0 14.1%; top 0.0% of 19,380, B0 0.0% | `make check-vt-slice` on slice-a0-route4, B0 from slice-b0-run3; `make check-vt-top` on top-a0-close7, B0 from the round's report of top-b0-run2 |
 | Scan | 8 chains per slice, 4 at the top, balanced | slice 8 x 785 flops, all 6,280 on chains; top 36 chains shift, 29,816 flops (top chains of 1,562, 1,563, 1,563 and 8) | `make check-scan-slice` on slice-a0-route4; `make check-scan-top` on top-a0-close7 |
 | Clock gating | at least 90% of flops | slice 99.9% (6,276 of 6,280); top 96.9% (4,553 of 4,700) | `make check-gating-slice` on slice-a0-route4, `make check-gating-top` on top-a0-close7 |
-| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched. Top: one round of 0.22% of cells (37 resized, 1 added) on top-a0-close7; partial sign-off (parasitics, slack, electrical): setup +42.2 ps, hold +10.0 ps, no slew miss; full sign-off not run (**open**) | slice-b0-run3, rsc_slice-b0 sign-off; top-b0-run3, `signoff run --only parasitics,slack,electrical` |
+| B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched. Top: one round of 0.22% of cells (37 resized, 1 added) on top-a0-close7; SIGNOFF PASS rsc_top-b0: setup +42.2 ps, hold +10.0 ps, no slew miss, 194.92 mW | slice-b0-run3, rsc_slice-b0 sign-off; rsc_top-b0 sign-off (clean-signoff1, repeating top-b0-run3) |
 | Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +27.9 ps (func, SS), hold +9.6 ps (FF), no slew or capacitance miss against slice views that hold each input to 320 ps | rsc_top-a0 sign-off (top-a0-close7) |
-| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | A0 passes in both modes: func setup +6.1 ps and hold +8.1 ps, shift setup +3,643.5 ps and hold +8.1 ps, no slew miss, skew 84.6 ps slow and 96.3 ps fast, insertion 532.5 ps slow; slice pins 311.3 to 316.2 ps slow against the plan's 290 ps (reported). B0 at 1111 ps passes in both modes: func setup +15.8 ps, shift +3,643.5 ps, hold +10.0 ps, no slew miss, skew 84.3 and 96.4 ps, insertion 532.6 ps | `make top-flat-timing` on top-a0-close7 and slice-a0-rebuild2; B0 on top-b0-run3 and slice-b0-rebuild2 |
+| Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | A0 passes in both modes: func setup +6.1 ps and hold +8.1 ps, shift setup +3,643.5 ps and hold +8.1 ps, no slew miss, skew 84.6 ps slow and 96.3 ps fast, insertion 532.5 ps slow; slice pins 311.3 to 316.2 ps slow against the plan's 290 ps (reported). B0 at 1111 ps passes in both modes: func setup +15.8 ps, shift +3,643.5 ps, hold +10.0 ps, no slew miss, skew 84.3 and 96.4 ps, insertion 532.6 ps | `make top-flat-timing` on top-a0-close7 and slice-a0-rebuild2; B0 on top-b0-run3 and slice-b0-rebuild2, again on clean-signoff1 with the same figures |
 | Idle power | at most 15% of the workload | 3.2% (standard cells 2.16 of 67.37 mW, every pin annotated); not run again on top-a0-close7, which differs from it by 4 added and 8 resized cells | `make check-idle-power` on top-a0-close5 and slice-a0-rebuild2, extracted |
 | Top static IR drop, DRC, LVS | 1.4% top share; clean | DRC and LVS pass; worst drop 1.065% of the supply (7.458 mV), with each slice's power from its own run (190.94 mW in all); the DRC deck ran on 313 of the die's 1,564 windows | rsc_top-a0 sign-off (top-a0-close7) |
 | Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
