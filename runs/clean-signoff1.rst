@@ -32,9 +32,14 @@ The stage lines of ``scripts/stage.sh`` as printed (start times in UTC)::
    stage top-final: passed in 7 min              (00:20)
    stage top-close: passed in 78 min             (00:27)
    stage top-b0: passed in 29 min                (01:46)
-   stage checks: running                         (02:14)
+   stage checks: FAIL exit status 2 after 77 min         (02:14)
    stage run-top-a0: passed in 44 min            (01:46)
    stage run-top-b0: FAIL exit status 137 after 14 min   (02:29)
+   stage flat-a0: passed in 5 min                (03:32)
+   stage flat-b0: passed in 5 min                (03:32)
+
+``make`` then stopped with ``make: *** [mk/signoff.mk:38: signoff] Error 1`` at 03:37, after 6 h 16 min, since two
+stages had failed.
 
 The slice
 ---------
@@ -110,6 +115,10 @@ Stages that did not pass
      vt_mix: PASS rsc_top SLVT 0.0% of 19380 cells (limit 32.0%)
      clock_gating: PASS rsc_slice 6276 of 6280 flops gated, 99.9% (at least 90.0%)
      clock_gating: PASS rsc_top 4553 of 4700 flops gated, 96.9% (at least 90.0%)
+     idle_power: PASS idle 2.1630 mW is 3.2% of workload 67.3656 mW (limit 15.0%)
+
+  This is the first idle-power run on the top of run top-a0-close7, as this build repeats it: 2.1630 of 67.3656 mW
+  against 2.1627 of 67.3653 mW on run top-a0-close5, which differs from it by 4 added and 8 resized cells.
 
 The B0 top's sign-off
 ---------------------
@@ -135,3 +144,19 @@ slice's B0 sign-off folder of this run, repeated run top-b0-run3::
    FLAT PASS: func
    flat: shift worst setup slack 3643.5 ps, worst hold slack 10.0 ps
    FLAT PASS: shift
+
+Flat timing in ``make signoff``
+-------------------------------
+
+Both flat stages passed with the figures of runs top-a0-close7 and top-b0-run3 (A0: func setup +6.1 ps, hold
++8.1 ps, skew 84.6 ps slow and 96.3 ps fast, insertion 532.5 ps; B0: +15.8 ps, +10.0 ps, 84.3 and 96.4 ps, 532.6
+ps; shift +3,643.5 ps at both). The B0 stage read the folder of the killed B0 sign-off, whose layout and
+parasitics had been written before the kill (its parasitics group had passed at 82 s); it reads the same netlist
+and extraction as the full run above.
+
+Restart
+-------
+
+With ``signoff/pending`` (row ``b0_top`` removed) and ``mk/checks.mk`` changed, ``make -j2 signoff`` was started
+again at 03:37 on the same build folder. It skipped every flow stage (``inputs unchanged since it passed``) and ran
+the sign-off stages, whose inputs had changed, again.

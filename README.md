@@ -70,9 +70,9 @@ the SDC before the scan false path, are superseded; their records stay in `runs/
 | B0 at 1111 ps | every target held, at most 4% of instances touched | slice: +33.9 ps setup and +10.0 ps hold after extraction, two rounds of 0.59% and 0.75% of cells, SLVT 14.1%; SIGNOFF PASS rsc_slice-b0 with 1.28% of the frozen slice's cells touched. Top: one round of 0.22% of cells (37 resized, 1 added) on top-a0-close7; SIGNOFF PASS rsc_top-b0: setup +42.2 ps, hold +10.0 ps, no slew miss, 194.92 mW | slice-b0-run3, rsc_slice-b0 sign-off; rsc_top-b0 sign-off (clean-signoff1, repeating top-b0-run3) |
 | Top timing at 1149 ps | no negative slack, slew at most 0.32 ns | setup +27.9 ps (func, SS), hold +9.6 ps (FF), no slew or capacitance miss against slice views that hold each input to 320 ps | rsc_top-a0 sign-off (top-a0-close7) |
 | Flat timing, skew and insertion | no negative slack; 100 ps, 595 ps | A0 passes in both modes: func setup +6.1 ps and hold +8.1 ps, shift setup +3,643.5 ps and hold +8.1 ps, no slew miss, skew 84.6 ps slow and 96.3 ps fast, insertion 532.5 ps slow; slice pins 311.3 to 316.2 ps slow against the plan's 290 ps (reported). B0 at 1111 ps passes in both modes: func setup +15.8 ps, shift +3,643.5 ps, hold +10.0 ps, no slew miss, skew 84.3 and 96.4 ps, insertion 532.6 ps | `make top-flat-timing` on top-a0-close7 and slice-a0-rebuild2; B0 on top-b0-run3 and slice-b0-rebuild2, again on clean-signoff1 with the same figures |
-| Idle power | at most 15% of the workload | 3.2% (standard cells 2.16 of 67.37 mW, every pin annotated); not run again on top-a0-close7, which differs from it by 4 added and 8 resized cells | `make check-idle-power` on top-a0-close5 and slice-a0-rebuild2, extracted |
+| Idle power | at most 15% of the workload | 3.2% (standard cells 2.1630 of 67.3656 mW, every pin annotated; 2.1627 of 67.3653 mW on top-a0-close5) | `make check-idle-power` in the checks stage of clean-signoff1, on the top of top-a0-close7 as that run repeats it, and slice-a0-rebuild2, extracted |
 | Top static IR drop, DRC, LVS | 1.4% top share; clean | DRC and LVS pass; worst drop 1.065% of the supply (7.458 mV), with each slice's power from its own run (190.94 mW in all); the DRC deck ran on 313 of the die's 1,564 windows | rsc_top-a0 sign-off (top-a0-close7) |
-| Four-state reset | no unknown control output | passes on RTL and synthesized netlists | `make check-reset` |
+| Four-state reset | no unknown control output | passes on RTL and synthesized netlists (in_ready and out_valid known in 2,016 checked cycles) | `make check-reset`; `make check-reset-netlist` on the netlists of clean-signoff1 at `982f3d6` |
 | Ordering models | no counterexample | both pass; every switched-off path gives one | `make model`, `make model-variants` |
 
 ## Known weaknesses
