@@ -172,7 +172,10 @@ yet run `signoff run --early` on the top, because the top's synthesis needs the 
 Liberty view, which only a routed slice gives; run it by hand with `signoff run signoff/rsc_top.toml --early
 build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v`, which passes lock, sdc, constrained and exceptions.
 
-Make `build/` a link to a folder with room (for example under `/var/cache`) before a long run.
+Make `build/` a link to a folder with room (for example under `/var/cache`) before a long run. `make -j2 signoff`
+holds up to two large jobs at once (a detailed route takes about 17 GB, a top's `signoff run` about 12 GB); on the
+47 GB machine of run clean-signoff1, a third such job beside it had the kernel kill one of them. The whole run took
+6 h 16 min there with 8 threads per stage.
 
 ## Layout of the repository
 
