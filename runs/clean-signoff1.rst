@@ -160,3 +160,10 @@ Restart
 With ``signoff/pending`` (row ``b0_top`` removed) and ``mk/checks.mk`` changed, ``make -j2 signoff`` was started
 again at 03:37 on the same build folder. It skipped every flow stage (``inputs unchanged since it passed``) and ran
 the sign-off stages, whose inputs had changed, again.
+
+By 05:04 UTC the restart had passed ``run-slice-a0`` (SIGNOFF PASS rsc_slice-a0, 13 min), ``run-slice-b0``
+(SIGNOFF PASS rsc_slice-b0, 13 min) and ``run-top-a0`` (SIGNOFF PASS rsc_top-a0, 43 min). In its ``checks`` stage,
+``check-reset-netlist`` now passed inside ``make signoff`` (``reset_check: PASS in_ready and out_valid known in 2016
+checked cycles``), with every other check but the idle power, which was still running; ``run-top-b0``, started at
+04:33, was still running. Both were likely to be stopped by the end of the session before they ended. Nothing of
+them is counted here; the next ``make signoff`` on a build folder that keeps their stamps runs them again.
