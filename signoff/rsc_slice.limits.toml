@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: the core that 52% utilization gives, with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 16800

@@ -47,6 +47,11 @@ output_pct = [0.0, 49.95]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 6.0
 
+# Outline at RTL freeze: the 3:1 die around four slices in a row
+[[goal]]
+figure = "die_area_um2"
+max = 150200
+
 [[goal]]
 figure = "bench_segments_per_cycle"
 min = 1.0
