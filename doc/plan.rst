@@ -52,6 +52,34 @@ Slot count
 size more than anything else (the S3 comparators and the slot rows) but not the throughput, because every
 comparison is made at once.
 
+The slice was synthesized at both ends of the range at commit ``f07e1e9`` (``make slice-synth``, the run at 6 in a
+build folder of its own with only the package changed, which was not committed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SLOTS``
+     - Cells
+     - Area
+     - Flops
+     - Register files
+   * - 8
+     - 45,211
+     - 7,878.6 um2
+     - 6,280
+     - 8
+   * - 6
+     - 40,305
+     - 6,988.2 um2
+     - 5,865
+     - 7
+
+``SLOTS`` stays at 8. The four 128x64 slot memories hold eight 32-bit slots in a row, two to each memory, so at 6
+the fourth slot memory is left unread and synthesis removes it, while the three others stay full size. The saving
+is 4,906 cells and 890 um2 a slice (11%), which does not bring the slice near the specification's estimate of
+22,000 cells, and the slice outline and the memory places are laid out for eight memories. At 8, a flow can hold
+two more out-of-order segments before an arrival finds every slot in use and flushes the flow with cause resource.
+
 Clocks and resets
 -----------------
 
@@ -367,16 +395,37 @@ every corner.
 
    * - Segment
      - Budget
+     - Measured, slow
+     - Measured, fast
    * - ``clk`` port to the slice clock pins, trunk and branches
      - 290 ps
-   * - slice clock pin to its flops and memories, root clock gate included
+     - 311.3 to 316.2 ps
+     - 204.1 to 218.2 ps
+   * - slice clock pin to its latest flop or memory, root clock gate included
      - 270 ps
+     - 212.8 to 218.3 ps
+     - 149.9 to 151.8 ps
    * - reserve
      - 35 ps
+     - 62.5 ps left
+     - 226.9 ps left
    * - insertion delay, flat
      - 595 ps
+     - 532.5 ps
+     - 368.1 ps
    * - skew, flat
      - 100 ps
+     - 84.6 ps
+     - 96.3 ps
+
+The measured columns are the A0 flat timing of run clean-signoff1 (``scripts/flat_timing.tcl`` on the sign-off
+folders of both levels). B0 reads the same within 0.1 ps (532.6 ps and 84.3 ps slow, 368.2 ps and 96.4 ps fast),
+because its rounds leave the clock tree as it is. The top's share is 21 to 26 ps over its budget. The trunk runs
+about 250 um from the die centre to the outer slices on long wires, and the closing round places the four slice
+pins within 5 ps of each other and centres the band roots on the slices' windows, instead of making each pin as
+early as it can be. The slices stay 52 to 57 ps under their own budget, so the flat insertion keeps 62.5 ps of
+margin at the slow corner. Skew is the tighter limit: the fast corner keeps only 3.7 ps (A0) and 3.6 ps (B0),
+because the slices' own sinks spread over about 80 ps and the band buffers speed up more than the trunk wires.
 
 The top tree starts with a trunk buffer placed by script at the die centre, which falls in the channel between
 ``u_slice1`` and ``u_slice2``. A branch buffer sits 2 um north of each slice's clock pin, and one branch feeds
@@ -428,6 +477,13 @@ That is 8 per slice and 4 at the top, 36 in all. Because chain 3 holds the refer
 crosses a clock domain and no lockup latch is needed. ``scan_en`` is the test enable of every clock gate, so shift
 reaches every flop. A chain never ends on the first stage of a synchronizer. Shift runs at 100 MHz on both clocks.
 Chain lengths come from the stitching step, and runs/ records them.
+
+``scan_en`` is timed in the shift sign-off mode as an input with the shift budget (40% of the 10 ns period outside
+at the top, 60% at a slice): its fall must reach every SE pin before the capture edge, and its rise must come after
+that edge's hold. The block constraints hold it at 1 in shift, and ``constraints/shift_scan_enable.sdc`` frees it
+for sign-off. Flat timing reports these paths on their own. At A0 (run clean-signoff1's sign-off folders) it reaches
+29,988 SE pins, flops and clock gates together, with +3,643.5 ps of setup and +65.2 ps of hold. The functional mode
+holds it at 0.
 
 Power
 -----

@@ -72,3 +72,16 @@ left at global route is within the margin that the kit's detailed routing and ex
 loop sets the B0 margin: at 1111 ps it must gain about 40 ps more, by Vt swaps and sizing in the ECO.
 
 Not checked in this run: detailed routing, DRC, extraction, power and IR drop.
+
+Slot count at both ends
+-----------------------
+
+At commit ``f07e1e9`` the slice was synthesized again at ``SLOTS`` = 8 (the slice-synth stage of run clean-signoff2)
+and once at ``SLOTS`` = 6, with ``make slice-synth THREADS=4`` in a build folder of its own and only the slice
+package changed. The change at 6 was not committed. From each run's ``synth_stat.txt``::
+
+   SLOTS 8:  45211 7.88E+03 cells      6280 DFFHQNx1_ASAP7_75t_L      8 fakeregfile_128x64
+   SLOTS 6:  40305   6988.2 cells      5865 DFFHQNx1_ASAP7_75t_L      7 fakeregfile_128x64
+
+The RTL has changed since this trial's 46,058 cells, so the count at 8 now reads 45,211. At 6 the fourth slot memory
+is left unread and removed. The plan's slot-count section gives the reason that 8 stays.

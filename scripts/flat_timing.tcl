@@ -199,6 +199,38 @@ if {$hold < 0} {
   lappend failures [format "hold slack %.1f ps" $hold]
 }
 
+# Report scan enable in shift
+# Its fall must reach every SE pin and clock-gate test enable before the capture edge (setup), and its rise must come
+# after that edge's hold (hold), both against the shift budget of the port. The worst slacks above include these
+# paths; they are given here on their own, with the endpoints that scan_en reaches.
+if {$mode eq "shift"} {
+  set enable_ends [endpoints_from [get_ports scan_en]]
+  set kinds [dict create]
+  foreach pin $enable_ends {
+    if {[$pin is_top_level_port]} {
+      set kind port
+    } else {
+      set kind [get_property $pin lib_pin_name]
+    }
+    dict incr kinds $kind
+  }
+  if {![llength $enable_ends]} {
+    fail "scan_en reaches no endpoint in shift"
+  }
+  set kind_text [join [lmap {kind count} [lsort -stride 2 -index 0 $kinds] {format "%d %s" $count $kind}] ", "]
+  puts "flat: shift scan_en reaches [llength $enable_ends] endpoints ($kind_text)"
+  foreach side {max min} label {setup hold} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+      fail "no $label path from scan_en in shift"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    puts [format "flat: shift scan_en worst %s slack %.1f ps at %s" $label $slack \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # Check slew at every pin
 # Each level's sign-off holds its own pins to their limits, yet the buffers that take a slice's inputs see the top's
 # wires, which only the flat design joins to them.

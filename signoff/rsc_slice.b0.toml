@@ -18,7 +18,7 @@ vars = { CLOCK_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rsc_slice.sdc"]
+sdc = ["constraints/rsc_slice.sdc", "constraints/shift_scan_enable.sdc"]
 vars = { CLOCK_PERIOD_PS = "1111" }
 
 [frozen]

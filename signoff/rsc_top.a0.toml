@@ -19,7 +19,7 @@ vars = { CLOCK_PERIOD_PS = "1149" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rsc_top.sdc"]
+sdc = ["constraints/rsc_top.sdc", "constraints/shift_scan_enable.sdc"]
 vars = { CLOCK_PERIOD_PS = "1149" }
 
 # The workload runs at the A0 period, the bench's default

@@ -25,7 +25,7 @@ vars = { CLOCK_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rsc_top.sdc"]
+sdc = ["constraints/rsc_top.sdc", "constraints/shift_scan_enable.sdc"]
 vars = { CLOCK_PERIOD_PS = "1111" }
 
 [frozen]
