@@ -291,14 +291,14 @@ trial".
      - Value
      - Derivation
    * - cell area
-     - 6,210 um2
-     - 5,752 um2 synthesized (46,058 cells), plus 458 um2 for the scan flops
+     - 6,135 um2
+     - 5,677 um2 synthesized (45,211 cells), plus 458 um2 for the scan flops
    * - memory area
      - 2,247 um2
      - 8 x 8.36 x 33.6
    * - core area
-     - 16,497 um2
-     - cells, taps and memories over 0.52
+     - 16,335 um2
+     - cells, taps and memories over 0.52, in whole rows
    * - narrowest row
      - 114.9 um
      - 8 x 8.36 + 8 x 6, every memory with its own 6 um channel
@@ -306,10 +306,10 @@ trial".
      - 150.12 um
      - wide enough for a 10.4 um channel on the west of each memory
    * - core height
-     - 109.89 um
-     - 16,497 / 150.12, rounded up to whole rows of 0.27 um
+     - 108.81 um
+     - the area over 150.12 um, rounded up to whole rows of 0.27 um
    * - die
-     - 151.2 x 111.0 um
+     - 151.2 x 109.89 um
      - core with a two-row margin (0.54 um) on each side
 
 The eight memories stand in one row along the south edge, all in the N orientation, so that each has its own pin
@@ -344,7 +344,9 @@ Top
 ~~~
 
 The top is a 3:1 rectangle, 670.8 x 223.8 um, with the four slices in a row between a north band and a south band.
-The sizes follow from the slice's abstract (151.2 x 111.0 um), as the top's floorplan script computes them.
+The sizes follow from the slice's abstract (151.2 x 109.89 um), as the top's floorplan script computes them. The
+figures are those that ``scripts/check_floorplan_top.tcl`` reads back from the placed and final databases of run
+clean-signoff1.
 
 .. list-table::
    :header-rows: 1
@@ -369,13 +371,13 @@ The sizes follow from the slice's abstract (151.2 x 111.0 um), as the top's floo
      - the rest of the 668.7 um core, which has a 1.08 um margin on each side
    * - south band
      - 48.9 um
-     - merge and FIFO memories (33.6 um tall), 15 um clear of the slices
+     - merge and FIFO memories (33.6 um tall), 14.2 um clear of the slices
    * - north band
-     - 61.8 um
+     - 62.9 um
      - the core height less the south band and the slice
    * - north clearance
-     - 18.4 um
-     - policy memories (42.0 um tall) flush with the north core edge, above the slice row
+     - 19.4 um
+     - policy memories (42.0 um tall) 1.47 um below the north core edge, on their 2.16 um pin grid, above the slice row
 
 The policy memories stand in the north band, mirrored in a pair 60 um apart and centred under the ``in_`` pins,
 with ingress and configuration between and around them. The FIFO memories stand in the south band the same way,
