@@ -157,8 +157,8 @@ for `make model` only, `rumur` (`make model-tools` installs it).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs the Debian packages it uses, then `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks on the RTL of both levels, the slice through placement with its floorplan and scan check, and `signoff run --early` on the placed slice |
+| `bash .ci/run` | the test command: installs the Debian packages it uses, then `make -j4 ci` |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks on the RTL of both levels, the slice through placement with its floorplan and scan check, and `signoff run --early` on the placed slice and on the top's synthesized netlist, with the slice as a black box (`-D variant=early`); `.ci/run` runs these steps side by side (`make -j4`, four threads each) |
 | `make -j2 signoff` | every level from RTL to GDS with both B0 rounds, then `signoff run` on each level and variant, the project's checks and flat timing (hours); each stage is skipped when its inputs' content and its upstream stages are those of its last passing run in the build folder (`scripts/stage.sh`), so a stopped run restarts where it stopped, and stages without a path between them run side by side, `THREADS` threads each |
 | `make slice` | the slice from RTL to hand-off views, stage by stage (`slice-synth` to `slice-final`, then the closing round `slice-close` and `slice-views`) |
 | `make top-all` | the top from RTL to GDS, once the slice views exist |
@@ -167,10 +167,9 @@ for `make model` only, `rumur` (`make model-tools` installs it).
 | `make model` | the Murphi models of the flow rules and the slice pipeline (outside CI) |
 | `signoff run signoff/rsc_slice.toml` | sign-off of the slice (`-D variant=b0` for B0); then the top |
 
-CI (`.ci/run`, empty HOME) passed in 1,530 s (about 26 minutes, beside the slice flow of `make -j2 signoff`) in a fresh clone of commit `2994794` on a newly laid machine with an empty `/var/cache`. It does not
-yet run `signoff run --early` on the top, because the top's synthesis needs the slice's
-Liberty view, which only a routed slice gives; run it by hand with `signoff run signoff/rsc_top.toml --early
-build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v`, which passes lock, sdc, constrained and exceptions.
+CI (`.ci/run`, empty HOME) passed in 1,038 s in a fresh clone of the tree of commit `6189d30` with the CI change
+applied, beside the clean `make -j2 signoff` run clean-signoff2 (load average 14 to 21 on 15 cores). Its longest
+chain is the slice's placement and its early run (966 and 68 s). Run one step at a time, the steps take 1,916 s.
 
 Make `build/` a link to a folder with room (for example under `/var/cache`) before a long run. `make -j2 signoff`
 holds up to two large jobs at once (a detailed route takes about 17 GB, a top's `signoff run` about 12 GB); on the
