@@ -167,7 +167,7 @@ for `make model` only, `rumur` (`make model-tools` installs it).
 | `make model` | the Murphi models of the flow rules and the slice pipeline (outside CI) |
 | `signoff run signoff/rsc_slice.toml` | sign-off of the slice (`-D variant=b0` for B0); then the top |
 
-CI (`.ci/run`, empty HOME) passed in 1,038 s in a fresh clone of the tree of commit `6189d30` with the CI change
+CI (`.ci/run`, empty HOME) passed in 1,038 s in a fresh clone of commit `f07e1e9` with the CI change of `7548cee`
 applied, beside the clean `make -j2 signoff` run clean-signoff2 (load average 14 to 21 on 15 cores). Its longest
 chain is the slice's placement and its early run (966 and 68 s). Run one step at a time, the steps take 1,916 s.
 
