@@ -111,6 +111,12 @@ module rsc_tb;
   int         ticks_seen = 0;
   int         ticks_since_release = 0;
 
+  // Root clock gates, counted by the probe that make check-root-gate binds to the kit's clock-gate cell
+  localparam int ROOT_STOP_CYCLES = 4;
+  int         gate_cells = 0;
+  int         root_gates [SLICES];
+  longint     root_edges [SLICES];
+
   function automatic void error(string message);
     errors += 1;
     if (errors <= 40) begin
@@ -2564,6 +2570,54 @@ module rsc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Root clock gates in the idle window. With no op, open flow, output word or credit in a slice, only a pending
+  // tick may open its root gate, so every root clock edge must fall within a tick's window at the slice port
+  // (counts 97 to 105 of ref_clk) or the few cycles that follow it.
+  longint  root_mark [SLICES];
+  longint  root_window_edges [SLICES];
+  bit      root_judged = 1'b0;
+
+  task automatic root_gate_start();
+    root_judged = 1'b0;
+    // The sign-off bench may not reach inside the design, so it runs without the probe and says so
+    if (gate_cells == 0) begin
+      progress("root gate check not run: no probe is bound to a clock-gate cell (make check-root-gate binds one)");
+      return;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      if (root_gates[k] != 1) begin
+        error($sformatf("root gate probe: slice %0d shows %0d root gates among %0d clock-gate cells", k,
+                        root_gates[k], gate_cells));
+      end
+      root_mark[k] = root_edges[k];
+      root_window_edges[k] = 0;
+    end
+    root_judged = 1'b1;
+  endtask
+
+  task automatic root_gate_watch();
+    if (!root_judged) return;
+    for (int k = 0; k < SLICES; k++) begin
+      if (root_edges[k] != root_mark[k]) begin
+        root_window_edges[k] += root_edges[k] - root_mark[k];
+        if ($realtime > model.tick_window_end_ns + real'(ROOT_STOP_CYCLES) * period_ns) begin
+          error($sformatf("slice %0d: root clock gate open in the idle window away from any tick", k));
+        end
+        root_mark[k] = root_edges[k];
+      end
+    end
+  endtask
+
+  // A probe that saw no edge at all would pass on a dead clock, so every slice must show its ticks
+  task automatic root_gate_finish();
+    if (!root_judged) return;
+    for (int k = 0; k < SLICES; k++) begin
+      progress($sformatf("slice %0d: %0d root clock edges in the idle window", k, root_window_edges[k]));
+      if (root_window_edges[k] == 0) error($sformatf("slice %0d: root gate probe saw no tick in the idle window", k));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Idle window with no arrivals and no open flows
   task automatic test_idle();
     realtime start_ns;
@@ -2577,11 +2631,14 @@ module rsc_tb;
     start_ns = $realtime;
     $display("FIGURE idle_start_ns %0.1f", start_ns);
     quiet_window = 1'b1;
+    root_gate_start();
     for (int n = 0; n < 6000; n++) begin
       @(negedge clk);
       if (out_valid) error("out_valid high in the idle window");
       if (!in_ready) error("in_ready low in the idle window");
+      root_gate_watch();
     end
+    root_gate_finish();
     quiet_window = 1'b0;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     progress($sformatf("idle for %0.1f ns with %0d ticks so far", $realtime - start_ns, ticks_seen));
