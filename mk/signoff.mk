@@ -1,10 +1,13 @@
 # Whole build and sign-off
 
 # make signoff builds every level to GDS, B0 included, runs signoff run on each level and variant, the project's checks
-# and flat timing. Each stage is run by scripts/stage.sh, which skips it when the content of its inputs and the keys of
-# its upstream stages are those of its last passing run in this build folder, so that a stopped make signoff restarts
-# from the stage whose inputs changed or that did not finish. Stages without a path between them run side by side
-# under make -j2 (the slice's B0 rounds and sign-off beside the top's build); each takes THREADS threads.
+# on each revision and flat timing. Each stage is run by scripts/stage.sh, which skips it when the content of its
+# inputs and the keys of its upstream stages are those of its last passing run in this build folder, so that a stopped
+# make signoff restarts from the stage whose inputs changed or that did not finish. Stages without a path between them
+# run side by side under make -j2 (the slice's B0 rounds and sign-off beside the top's build); each takes THREADS
+# threads and runs its own commands one at a time, so make -j2 holds at most two large jobs. The checks of a revision
+# follow its final databases: A0's follow the top's closing round, B0's follow the top's B0 round and with it the
+# slice's B0 views.
 # The sign-off runs, the checks and flat timing all run even when one of them fails, and make signoff then fails.
 
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -31,7 +34,7 @@ TOP_STAGES := top-synth top-floorplan top-place top-cts top-route top-final
 
 .PHONY: signoff signoff-stages signoff-flat $(addprefix stage-,$(SLICE_STAGES) $(TOP_STAGES))
 .PHONY: stage-slice-close stage-slice-views stage-top-close stage-slice-b0 stage-slice-b0-views stage-top-b0
-.PHONY: stage-run-slice-a0 stage-run-top-a0 stage-run-slice-b0 stage-run-top-b0 stage-checks
+.PHONY: stage-run-slice-a0 stage-run-top-a0 stage-run-slice-b0 stage-run-top-b0 stage-checks-a0 stage-checks-b0
 .PHONY: stage-flat-a0 stage-flat-b0
 
 signoff: ## every level from RTL to GDS, B0 included, then sign-off of each, the project's checks and flat timing
@@ -40,7 +43,7 @@ signoff: ## every level from RTL to GDS, B0 included, then sign-off of each, the
 	$(MAKE) --no-print-directory -k signoff-flat || status=1; \
 	exit $$status
 
-signoff-stages: stage-run-slice-a0 stage-run-top-a0 stage-run-slice-b0 stage-run-top-b0 stage-checks
+signoff-stages: stage-run-slice-a0 stage-run-top-a0 stage-run-slice-b0 stage-run-top-b0 stage-checks-a0 stage-checks-b0
 
 signoff-flat: stage-flat-a0 stage-flat-b0
 
@@ -99,9 +102,11 @@ stage-run-slice-b0: stage-slice-b0-views
 stage-run-top-b0: stage-top-b0
 	$(call stage,run-top-b0,top-b0,$(SIGNOFF_INPUTS),$(call signoff_run,rsc_top,b0))
 
-# The project's checks on the A0 databases
-stage-checks: stage-top-close
-	$(call stage,checks,top-close slice-views,$(SIGNOFF_INPUTS),$(STAGE_MAKE) checks)
+# The project's checks on each revision's final databases, and the frozen check of B0 against A0
+stage-checks-a0: stage-top-close
+	$(call stage,checks-a0,top-close slice-views,$(SIGNOFF_INPUTS),$(STAGE_MAKE) checks-a0)
+stage-checks-b0: stage-top-b0
+	$(call stage,checks-b0,top-b0 slice-b0-views,$(SIGNOFF_INPUTS),$(STAGE_MAKE) checks-b0)
 
 # Flat timing reads the sign-off folders, so it follows the sign-off runs, whatever their verdict
 stage-flat-a0:

@@ -24,6 +24,8 @@ vars = { CLOCK_PERIOD_PS = "1111" }
 [frozen]
 start = "build/rsc_slice/results/asap7/rsc_slice/a0/6_final.odb"
 keep = ["logic", "ports", "clock_tree", "pins", "pin_order", "outline"]
+# No layer is held whole: every layer and cut of the slice's grid, M1 to M6, also carries signal wires that a round
+# may reroute. scripts/frozen_check.tcl compares the grid's own shapes instead.
 reason = "B0 may only resize, re-Vt and buffer cells of the frozen A0 slice"
 
 [[goal]]

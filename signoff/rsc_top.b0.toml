@@ -31,6 +31,10 @@ vars = { CLOCK_PERIOD_PS = "1111" }
 [frozen]
 start = "build/rsc_top/results/asap7/rsc_top/a0/6_final.odb"
 keep = ["logic", "ports", "clock_tree", "pins", "pin_order", "outline"]
+# M8 and M9 and the cuts on either side of M8 hold only VDD and VSS special wires on the A0 and B0 tops, so the
+# grid there is held shape for shape. The grid's layers below, M1 to M7, also carry signals, and
+# scripts/frozen_check.tcl compares their supply shapes.
+layers = ["V7", "M8", "V8", "M9"]
 reason = "B0 may only resize, re-Vt and buffer cells of the frozen A0 top"
 
 [[goal]]
