@@ -258,8 +258,19 @@ Cells that both rounds changed count once here, so the level figure is below the
 Frozen figures, slice
 ---------------------
 
-**Not yet measured.** The frozen macros, the power grid and the largest displacement of a moved cell between the
-A0 and B0 slice will be given here by the check of the frozen design, which has not been run for this record.
+``scripts/frozen_check.tcl`` (``make check-frozen-slice CHECK_REVISION=b0``, on the same databases) compares each
+round with the database that it started from::
+
+   frozen_check: rsc_slice round 1, a0/6_final.odb to round1/6_final.odb
+   ok   macros: 8 (8 fakeregfile_128x64) in the same place and orientation
+   ok   cells: 50318 of 50318 in both, 14 added, 0 gone, 40 moved, largest step 1.080 um (place9302, 0.000 um in x and 1.080 um in y), within the round's bound of 5 um
+   frozen_check: rsc_slice round 2, round1/6_final.odb to b0/6_final.odb
+   ok   macros: 8 (8 fakeregfile_128x64) in the same place and orientation
+   ok   cells: 50332 of 50332 in both, 3 added, 0 gone, 43 moved, largest step 1.350 um (s3_position\[87\]$_DFFE_PP_, 0.000 um in x and 1.350 um in y), within the round's bound of 5 um
+   frozen_check: PASS rsc_slice, macros and grid unchanged, every cell within 5 um in 2 rounds
+
+The grid's special wires and vias on all 11 of its layers (M1 to M6 and their cuts) keep their count and the
+checksum of their boxes in both rounds. Sign-off's own frozen check of the B0 slice passes too (6 of 6 items).
 
 Top round
 ---------
@@ -326,9 +337,16 @@ figure; the top's B0 sign-off reads +42.2 ps.
 Frozen figures, top
 -------------------
 
-**Not yet measured.** The frozen macros and slice instances, the power grid and the largest displacement of a
-moved cell between the A0 and B0 top will be given here by the check of the frozen design, which has not been run
-for this record.
+``make check-frozen-top CHECK_REVISION=b0`` on the same databases::
+
+   frozen_check: rsc_top round 1, a0/6_final.odb to b0/6_final.odb
+   ok   macros: 8 (2 fakeram7_256x32, 2 fakeregfile_128x64, 4 rsc_slice) in the same place and orientation
+   ok   cells: 30588 of 30588 in both, 1 added, 0 gone, 5 moved, largest step 0.540 um (_18020_, 0.216 um in x and 0.540 um in y), within the round's bound of 5 um
+   frozen_check: PASS rsc_top, macros and grid unchanged, every cell within 5 um in 1 round
+
+The grid keeps every shape on its 17 layers. The top's B0 sign-off configuration also holds M8, M9 and the cuts V7
+and V8 shape for shape (``layers`` in its frozen table), which carry only the grid; its frozen check passes with
+those four items (10 of 10).
 
 What was not checked
 --------------------
