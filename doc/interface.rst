@@ -351,6 +351,75 @@ cycles lost after a release of 144 words). An in-order segment, with no other tr
 transferred out 12 cycles after it is transferred in, and never more than 13. One record per cycle is 870 M
 segments/s at A0 and 900 M segments/s at B0.
 
+Release backlog
+~~~~~~~~~~~~~~~
+
+A release or a flush sends held segments to the output on top of the one word that every record brings, and the
+output takes at most one word per cycle for all four slices together. Each held word that leaves therefore keeps one
+record out at the input, less what the engine can store. While ``in_ready`` is low you keep your records, so your
+buffer must hold one record for every cycle in which ``in_ready`` is low while you have a record to offer. These
+cycles need not be consecutive, because ``in_ready`` rises for a cycle each time the slice's output queue frees an
+entry.
+
+Count the held words *H* that leave the slices, released or flushed, from the release until you first pause. With
+``out_ready`` held high and no timeout flush in that time, ``in_ready`` is low for at most
+
+    *L* = max(0, *H* - 4) cycles of ``clk``.
+
+A release of *N* words is made by arrivals that each release themselves and up to ``SLOTS`` held segments, so at
+least *N* / (``SLOTS`` + 1) of the *N* words, rounded up, are arrivals, and *H* is at most *N* less that number. A
+slice holds at most 128 words, one for each reference of its handle table, although its 128 flows have 1,024 slots.
+The largest backlog of one slice is therefore *H* = 128, which 16 arrivals that each release 8 held segments give
+with *N* = 144. Releasing the same 128 words with more arrivals gives a larger *N* and the same bound.
+
+.. list-table:: Cycles with ``in_ready`` low, ``out_ready`` high, ``SLOTS`` = 8
+   :header-rows: 1
+
+   * - Words released (*N*)
+     - Held words (*H*)
+     - Bound (*L*)
+   * - 1
+     - 0
+     - 0
+   * - 8
+     - 7
+     - 3
+   * - 16
+     - 14
+     - 10
+   * - 32
+     - 28
+     - 24
+   * - 64
+     - 56
+     - 52
+   * - 144
+     - 128
+     - 124
+
+The 4 cycles are stored in the engine. In flowing traffic a segment is transferred out 12 cycles after it is
+transferred in, and its word bypasses the slice's output queue. After a release, while records keep coming on every
+cycle, the slice's words pass through its output queue and word register, where two records wait and one word is
+formed, and its input queue holds two records more, because the top's credits for the slice run down to one. A
+segment then takes 17 cycles, so the engine holds 5 more records than before. The release's first word bypasses the
+output queue ahead of the held ones and leaves one idle cycle at the output. *L* is thus *H* + 1 - 5. The bench
+measures 124 cycles for *N* = 144 and checks its figure against the bound (``+test=exhaust``,
+``backlog_stall_cycles``).
+
+The bound rests on these assumptions.
+
+* You offer a record on every cycle from the release on, and the engine was in flowing traffic before it, with the
+  releasing slice's output queue empty. A release that comes while an earlier backlog is still stored, because you
+  have not paused since, adds its held words in full, since the 4 cycles are taken once.
+* Records of other slices count like records of the releasing slice, since the output is shared. Held words that
+  leave other slices in the same time add to *H*. Records that give no word (register writes, type 3 records and
+  ``FLUSH`` writes of empty flows) only shorten the stall.
+* Each timeout flush in that time that gives a close word adds one cycle.
+* Each cycle in which ``out_valid`` is high and ``out_ready`` is low adds at most one cycle. The slices keep filling
+  the output FIFO during such cycles, so an empty FIFO hides up to 128 of them, but the bound does not count on it.
+  A DMA writer that takes fewer than one word per cycle for a long time limits the input to its own rate, which no
+  buffer covers.
+
 Ticks
 -----
 

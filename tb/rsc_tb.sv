@@ -1912,11 +1912,24 @@ module rsc_tb;
     backlog_stopped = 1'b1;
   endtask
 
+  // Bound on the cycles with in_ready low once held words leave, as Release backlog in Interface gives it
+  localparam int BACKLOG_SLACK = 4;
+
+  function automatic int backlog_bound(int held, int slack, int stalls);
+    return (held > slack ? held - slack : 0) + stalls;
+  endfunction
+
   task automatic output_backlog();
     int low_mark;
     int accepted_mark;
     int low;
     int f;
+    int held;
+    int released;
+    int stall_mark;
+    int stalls;
+    int slack;
+    int bound;
     for (int r = 0; r < 128; r++) set_policy(4 * r, 1'b1, 255, 65535);
     flush_all_flows();
     drain(2000, "before the backlog");
@@ -1928,8 +1941,11 @@ module rsc_tb;
     drain(1000, "holds before the backlog");
     if (model.free_references(0) != 0) error($sformatf("test: slice 0 has %0d free references, not 0",
                                                        model.free_references(0)));
+    held = REFERENCES - model.free_references(0);
+    released = held + REFERENCES / SLOTS;
     low_mark = in_ready_low_cycles;
     accepted_mark = accepted_count;
+    stall_mark = out_stall_cycles;
     backlog_stop = 1'b0;
     backlog_stopped = 1'b0;
     fork
@@ -1940,6 +1956,15 @@ module rsc_tb;
     progress($sformatf("backlog: in_ready low %0d of 300 cycles, %0d records taken", low,
                        accepted_count - accepted_mark));
     $display("FIGURE backlog_stall_cycles %0d", low);
+
+    // Check the stall against the bound; +backlog_slack=N tightens the bound to see the check fail
+    if (!$value$plusargs("backlog_slack=%d", slack)) slack = BACKLOG_SLACK;
+    stalls = out_stall_cycles - stall_mark;
+    bound = backlog_bound(held, slack, stalls);
+    progress($sformatf("backlog: %0d words released, %0d of them held, %0d output stalls, bound %0d cycles",
+                       released, held, stalls, bound));
+    if (low > bound) error($sformatf("backlog: in_ready low %0d cycles after %0d words released, above the bound of %0d",
+                                     low, released, bound));
     @(negedge clk);
     backlog_stop = 1'b1;
     wait (backlog_stopped);
