@@ -53,10 +53,12 @@ Known weaknesses
 - A release backlog stops the input for a while (design review R37): one slice that releases 144 words at once
   keeps ``in_ready`` low for 124 of the next 300 cycles while records for it keep coming. Holding the backlog would
   need about 7 kbit per slice beyond the eight memories.
-- Four mutants survive the bench without any output difference found, by reasoning only and with no formal check
-  (record "Function run 6"): at the top, a timeout that is no longer blocked while its flow's own flush is in S3 or S4
-  (29, 90) and an output-stage copy that loads on every word (94); in the slice, a root clock gate that also runs
-  while the wait count is 0 (30), which costs only idle power.
+- Four mutants survive sign-off's mutant check. Record "Mutant survivors" decides each with an own check: top 94 is
+  proved without effect on the output stage's outputs, slice 30 is killed by the root clock gate check of ``make
+  check-root-gate`` (sign-off's bench may not bind the probe it needs, so sign-off still counts it as a survivor),
+  and top 29 and 90 change the words at the ports in an order that the interface specification leaves free, so no
+  check written from it can kill them. The proof of 94 assumes that the output stage is never pushed while full,
+  which the stage's assertions check in every bench run but which is not proved.
 - ``s2_ahead_half`` in the slice is dead logic: the surviving mutant on it was shown by a SAT check of
   ``rsc_slice_insert`` to change no output, because a late and a beyond-window arrival are flushed alike. It is one
   flop and a compare per slice, left in the frozen A0 netlist.
@@ -121,4 +123,15 @@ Known weaknesses
   ``9132ec2`` every round holds the nets within their limits dont_touch while repair_design runs.
 - A scan input is timed in the functional mode against the mean clock arrival of the design being timed, so the
   flat check, whose mean includes the slices' registers, reads port paths differently from the top's own sign-off.
-
+- The slice's floorplan check (``scripts/check_floorplan.tcl``) reads wires with a method that this OpenROAD's
+  ``dbWire`` lacks. It runs only on the placed slice, which has no wires, so it has never failed, but it would stop
+  with an error on a routed slice. It is an input of the slice's flow stages and has not been mended. The top's
+  check reads wires with the wire decoder.
+- The ``clk`` and ``rst_n`` pin shapes of the top reach 0.1 um beyond its north edge, because the pin script centres
+  a 0.2 um pin on the die edge. The hand-off GDS check reports it without failing.
+- The top database has no supply ports, so its hand-off Liberty has no supply pins and its abstract takes the whole
+  grid (M1 to M9) as the VDD and VSS pin shapes (a 14.3 MB LEF).
+- The bench checks the release backlog against its bound at one point (144 words released), where the bound is met
+  exactly. The bound's other points and mixes rest on the derivation in the interface specification.
+- The tail of ``eco/route_repair.tcl`` repeats that of ``eco/timing_round.tcl``. Merging them changes inputs of the
+  top's closing and B0 stages, so it waits for a rebuild that has another reason.
