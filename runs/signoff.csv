@@ -17,7 +17,7 @@ rsc_slice-a0,period_ns,1.149
 rsc_slice-a0,power_mw,41.0033
 rsc_slice-a0,setup_slack_ns,0.006112
 rsc_slice-a0,synth_cells,45203
-rsc_slice-a0,timed_endpoints,26576
+rsc_slice-a0,timed_endpoints,32873
 rsc_slice-a0,wire_length_um,301463
 rsc_slice-b0,bench_backlog_stall_cycles,124
 rsc_slice-b0,bench_cycles,14584
@@ -38,7 +38,7 @@ rsc_slice-b0,period_ns,1.111
 rsc_slice-b0,power_mw,41.8401
 rsc_slice-b0,setup_slack_ns,0.03391
 rsc_slice-b0,synth_cells,45203
-rsc_slice-b0,timed_endpoints,26576
+rsc_slice-b0,timed_endpoints,32873
 rsc_slice-b0,wire_length_um,301438
 rsc_top-a0,bench_backlog_stall_cycles,124
 rsc_top-a0,bench_cycles,14584
@@ -59,7 +59,7 @@ rsc_top-a0,period_ns,1.149
 rsc_top-a0,power_mw,190.94
 rsc_top-a0,setup_slack_ns,0.027931
 rsc_top-a0,synth_cells,14979
-rsc_top-a0,timed_endpoints,20260
+rsc_top-a0,timed_endpoints,25064
 rsc_top-a0,wire_length_um,288137
 rsc_top-b0,bench_backlog_stall_cycles,124
 rsc_top-b0,bench_cycles,14584
@@ -81,5 +81,5 @@ rsc_top-b0,period_ns,1.111
 rsc_top-b0,power_mw,194.919
 rsc_top-b0,setup_slack_ns,0.042198
 rsc_top-b0,synth_cells,14979
-rsc_top-b0,timed_endpoints,20260
+rsc_top-b0,timed_endpoints,25064
 rsc_top-b0,wire_length_um,288120
