@@ -70,23 +70,54 @@ Each stage repeated the figures of run clean-signoff1, which built the same flow
      - 07:27
      - 17 min
      - at the inputs of ``f07e1e9``
+   * - slice-b0
+     - 07:25
+     - 71 min
+     - rounds of 0.59% and 0.75% of cells (14 added, 222 resized, 40 moved; 3, 307, 43), SLVT 14.1%
+   * - slice-b0-views
+     - 08:36
+     - 2 min
+     -
+   * - run-slice-b0
+     - 08:38
+     - 21 min
+     - at the inputs of ``f07e1e9``
    * - top-synth to top-cts
      - 07:44
      - 9 min
      -
    * - top-route
      - 07:52
+     - 68 min
+     - violations 7491, 823, 489, 9, 0
+   * - top-final
+     - 09:00
+     - 8 min
      -
-     - running when this record was last written
+   * - top-close
+     - 09:08
+     - 90 min
+     - round 1: 57 added, then 23 router violations and one repair pass to 0; round 2: 4 added, 8 resized, 2 moved
 
-The grid and slice stages took longer than in clean-signoff1 (global route 15 against 10 minutes), because other
-jobs shared the cores.
+Every figure in the last column equals that of clean-signoff1. Both slice sign-off stages gave SIGNOFF PASS
+(rsc_slice-a0, 28 passed, setup +6.1 ps, hold +8.1 ps; rsc_slice-b0, 29 passed, +33.9 ps and +10.0 ps), at the
+sign-off inputs of ``f07e1e9``. The lock check was not applicable in the clone, which has no lock folder beside it.
+The stages took longer than in clean-signoff1 (global route 15 against 10 minutes, the top's closing rounds 90
+against 78), because other jobs shared the cores. The resident memory of the run's process tree peaked at 34.0 GB
+(08:28 UTC, the top's detailed route beside the slice's B0 round).
 
 Restart at the final sign-off inputs
 ------------------------------------
 
 The commits after ``f07e1e9`` change only inputs of the sign-off stages (``signoff/``, ``mk/checks.mk``,
-``mk/signoff.mk``, ``scripts/``, ``tb/``, ``tests/``, ``constraints/shift_scan_enable.sdc``), none of the inputs of a
-flow stage (``mk/signoff.mk`` lists them). The run is to be restarted at the last of them once the top's closing
-round has passed: ``scripts/stage.sh`` then skips every flow stage whose inputs are unchanged and runs every sign-off
-stage at the new inputs.
+``mk/signoff.mk``, ``scripts/``, ``tb/``, ``tests/``, ``constraints/shift_scan_enable.sdc``) and files outside every
+stage's inputs (``doc/``, ``runs/``, ``README.md``); ``git diff f07e1e9 8e97c87`` over the inputs of the flow stages
+is empty. The first pass was therefore stopped by hand at 10:38 UTC, as soon as the top's closing round had passed
+and before any later stage had got under way, and ``make -j2 signoff THREADS=8`` was started again at 10:43 UTC in
+the same clone, pulled to commit ``8e97c87``. By 10:44 UTC it had skipped every slice stage and the top's first
+two, each with a line such as::
+
+   stage slice-b0: inputs unchanged since it passed on 2026-12-24 08:36 UTC, skipped
+
+It then runs the top's B0 round and every sign-off stage (the slice's again, now at the final sign-off inputs), the
+checks of both revisions and flat timing.
