@@ -250,6 +250,17 @@ table.
      - 19,380 (top), 46,878 (slice)
      - 48.1% (top sign-off)
      - Clean sign-off 1
+   * - clean-signoff2
+     - both
+     - ``make -j2 signoff`` from a fresh clone of ``f07e1e9``: every flow stage to the top's closing round, then a restart at ``8e97c87`` (sign-off stages at the final inputs), running at this table's last edit
+     - +6.1 (slice A0 sign-off, first pass)
+     - 0
+     - +8.1 (slice A0 sign-off, first pass)
+     - 0
+     - every flow figure as in clean-signoff1; SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 in the first pass
+     - 19,377 (top after closing), 46,878 (slice)
+     - not read
+     - Clean sign-off 2
    * - top-a0-rebuild1
      - rsc_top
      - final (base), closing round stopped in its route
