@@ -258,7 +258,7 @@ table.
      - +8.1 (slice A0 sign-off, first pass)
      - 0
      - every flow figure as in clean-signoff1; SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 in the first pass
-     - 19,377 (top after closing), 46,878 (slice)
+     - 19,380 (top), 46,878 (slice)
      - not read
      - Clean sign-off 2
    * - top-a0-rebuild1
