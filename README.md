@@ -11,23 +11,29 @@ ECO on the frozen A0 databases.
 
 ## State
 
-Both levels pass sign-off at both revisions: SIGNOFF PASS rsc_slice-a0, rsc_slice-b0, rsc_top-a0 and rsc_top-b0,
-with every project check and flat timing passing on both revisions. The layout figures below come from the build of
-run clean-signoff1 (commit `2994794`, whose flow inputs equal those of the current tree); the project's checks of
-B0, the frozen check, the floorplan check of the top and the timing of `scan_en` were run on that build at commits
-`3cf5a78` to `e7a3957`, and each row names its run.
+Both levels passed sign-off at both revisions in run clean-signoff1 (commit `2994794`): SIGNOFF PASS rsc_slice-a0,
+rsc_slice-b0, rsc_top-a0 and rsc_top-b0, flat timing and every project check passing. The layout figures below come
+from that build, whose flow inputs equal those of the current tree. The later commits change only what sign-off and
+the checks judge: `scan_en` is timed in shift, the top's B0 holds M8 and M9, the checks run on both revisions, and
+the bench checks the backlog bound and the root clock gate. On the same build, at those inputs, the timing of all
+four configurations passes (`signoff run --only timing --record`, commit `c9965e8`), the B0 checks, the frozen check
+and the top's floorplan check pass (commit `e7a3957`), and the bench passes at both levels. The whole sign-off at the
+final inputs is what run clean-signoff2 is now doing, and until it ends the rows below name the partial runs.
 
 Open:
+- **One clean `make signoff` to its end** (run clean-signoff2). From a fresh clone of `f07e1e9` with an empty build
+  folder, its first pass built every flow stage up to the top's closing round with every figure equal to
+  clean-signoff1's, and passed both slice sign-offs. It was restarted at `8e97c87` so that every sign-off stage runs
+  at the final inputs; it skipped the flow stages and was running the sign-off stages when this README was last
+  written (`runs/clean-signoff2.rst`).
 - **Release backlog** (design review R37). One slice that releases many held words keeps `in_ready` low while
-  records for it keep coming: 124 of 300 cycles after a release of 144 words. The interface specification gives the
-  bound that the parser must absorb. Holding the backlog needs about 7 kbit per slice and is left for after
-  release 1.0. It is the only row in `signoff/pending`.
-- **One clean `make signoff` to its end** (run clean-signoff2). It started from a fresh clone of `f07e1e9` with an
-  empty build folder and had passed the slice's flow and its A0 sign-off, and repeated every figure of
-  clean-signoff1, when this README was written; `runs/clean-signoff2.rst` follows it. Until it ends, the sign-off of
-  the commits after `f07e1e9` (scan enable timed in shift, the top's frozen layers, the bench's new checks) rests on
-  the partial runs named in the table.
-- **Release 1.0** has not been run (`signoff run --release` on each level and revision).
+  records for it keep coming: 124 of 300 cycles after a release of 144 words, the bound that the interface
+  specification gives (section Release backlog) and the bench checks. Holding the backlog needs about 7 kbit per
+  slice and is left for after release 1.0. It is the only row in `signoff/pending`.
+- **Release 1.0** has not been run. A trial of `signoff run --release` on the A0 slice (`runs/release-trial.rst`)
+  passed every check but the record of timed endpoints, which commit `c9965e8` renewed.
+- **Hand-off views** were built by `make handoff` on the build of clean-signoff1 only, not yet on that of
+  clean-signoff2.
 
 Known weaknesses are listed in `runs/closure.rst`, with the account of how the levels were closed. The integration
 notes (`doc/integration.rst`) give what the chip needs.
