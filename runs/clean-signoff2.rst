@@ -121,3 +121,30 @@ two, each with a line such as::
 
 It then runs the top's B0 round and every sign-off stage (the slice's again, now at the final sign-off inputs), the
 checks of both revisions and flat timing.
+
+Result
+------
+
+The restart ran from 10:43 to 13:33 UTC (2 h 49 min, largest process 16.6 GB, process tree at most 38.5 GB) and
+``make signoff`` ended with status 0, no stage failed::
+
+   SIGNOFF PASS rsc_slice-a0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rsc_slice-b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   stage top-b0: passed in 31 min
+   SIGNOFF PASS rsc_top-a0: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   stage checks-a0: passed in 75 min
+   stage checks-b0: passed in 76 min
+   SIGNOFF PASS rsc_top-b0: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   stage flat-a0: passed in 5 min
+   stage flat-b0: passed in 5 min
+   exit 0
+
+Each sign-off's record check compares its figures with ``runs/signoff.csv`` and none differs: setup +6.1, +33.9,
++27.9 and +42.2 ps, hold +8.1, +10.0, +9.6 and +10.0 ps, B0 touching 1.28% (slice) and 0.22% (top). The checks:
+SLVT 13.3% and 0.0% (A0), 14.1% and 0.0% (B0); gated flops 99.9% and 96.9%; idle power 3.2% at both (2.1630 of
+67.3656 mW, 2.2489 of 69.7392 mW); frozen check and top floorplan check pass. Flat timing: A0 func +6.1 / +8.1 ps,
+B0 +15.8 / +10.0 ps, skew 84.6 and 96.3 ps (A0) and 84.3 and 96.4 ps (B0), ``scan_en`` +3,643.5 ps at 29,988 SE pins.
+
+The whole run from the fresh clone took 5 h 03 min of flow (05:35 to 10:38) and 2 h 49 min of sign-off after the
+restart. The lock check was not applicable in the clone, which has no lock folder beside it; CI and the working
+checkout compare it.

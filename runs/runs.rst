@@ -252,12 +252,12 @@ table.
      - Clean sign-off 1
    * - clean-signoff2
      - both
-     - ``make -j2 signoff`` from a fresh clone of ``f07e1e9``: every flow stage to the top's closing round, then a restart at ``8e97c87`` (sign-off stages at the final inputs), running at this table's last edit
+     - ``make -j2 signoff`` from a fresh clone of ``f07e1e9``: every flow stage to the top's closing round, then a restart at ``8e97c87`` (sign-off stages at the final inputs), ended with no failed stage
      - +6.1 (slice A0 sign-off, first pass)
      - 0
      - +8.1 (slice A0 sign-off, first pass)
      - 0
-     - every flow figure as in clean-signoff1; SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 in the first pass
+     - every figure as in clean-signoff1; SIGNOFF PASS at every level and revision, all checks and flat timing pass
      - 19,380 (top), 46,878 (slice)
      - not read
      - Clean sign-off 2

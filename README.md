@@ -11,21 +11,13 @@ ECO on the frozen A0 databases.
 
 ## State
 
-Both levels passed sign-off at both revisions in run clean-signoff1 (commit `2994794`): SIGNOFF PASS rsc_slice-a0,
-rsc_slice-b0, rsc_top-a0 and rsc_top-b0, flat timing and every project check passing. The layout figures below come
-from that build, whose flow inputs equal those of the current tree. The later commits change only what sign-off and
-the checks judge: `scan_en` is timed in shift, the top's B0 holds M8 and M9, the checks run on both revisions, and
-the bench checks the backlog bound and the root clock gate. On the same build, at those inputs, the timing of all
-four configurations passes (`signoff run --only timing --record`, commit `c9965e8`), the B0 checks, the frozen check
-and the top's floorplan check pass (commit `e7a3957`), and the bench passes at both levels. The whole sign-off at the
-final inputs is what run clean-signoff2 is now doing, and until it ends the rows below name the partial runs.
+Both levels pass sign-off at both revisions at the final inputs. Run clean-signoff2 built everything by `make -j2
+signoff` from a fresh clone of `f07e1e9` with an empty build folder, was restarted after the top's closing round at
+`8e97c87` (no flow input changed) and ended at 13:33 UTC with no failed stage: SIGNOFF PASS rsc_slice-a0,
+rsc_slice-b0, rsc_top-a0 and rsc_top-b0, every project check on both revisions and flat timing on both. Its figures
+equal those of run clean-signoff1 and of `runs/signoff.csv`, which the table gives.
 
 Open:
-- **One clean `make signoff` to its end** (run clean-signoff2). From a fresh clone of `f07e1e9` with an empty build
-  folder, its first pass built every flow stage up to the top's closing round with every figure equal to
-  clean-signoff1's, and passed both slice sign-offs. It was restarted at `8e97c87` so that every sign-off stage runs
-  at the final inputs; it skipped the flow stages and was running the sign-off stages when this README was last
-  written (`runs/clean-signoff2.rst`).
 - **Release backlog** (design review R37). One slice that releases many held words keeps `in_ready` low while
   records for it keep coming: 124 of 300 cycles after a release of 144 words, the bound that the interface
   specification gives (section Release backlog) and the bench checks. Holding the backlog needs about 7 kbit per
@@ -81,7 +73,7 @@ example under `/var/cache`) before a long run.
 | `make rounds` | the endpoint lists of each B0 round (`runs/b0-rounds/`) |
 | `make check-mutant-proofs`, `check-root-gate`, `check-mutant-races` | the checks of the surviving mutants (`runs/mutants-survivors.rst`) |
 
-CI passed in 1,038 s in a fresh clone with an empty HOME (commit `f07e1e9` with the CI change of `7548cee`).
+CI passed in 954 s in a fresh clone of `8e97c87` with an empty HOME, beside the sign-off of run clean-signoff2.
 `make -j2 signoff` takes about 6 h 20 min on 15 cores with 8 threads a stage, and up to two large jobs at once
 (a detailed route takes about 17 GB, a top's `signoff run` about 12 GB): start no third one beside it.
 
