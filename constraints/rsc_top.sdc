@@ -118,8 +118,9 @@ if {$mode eq "func" && ([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNO
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock ref_clk 0.0 [get_ports ref_rst_n]
 
-# Both resets assert asynchronously into their reset synchronizers, so only a bound of one period of the capturing clock is kept
-# on the way in, and removal is not checked.
+# The core reset is sampled on both edges by a two-stage synchronizer, and the reference reset asserts asynchronously
+# into its reset synchronizer. Each keeps only a bound of one period of its clock on the way in, with no hold or
+# removal check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports ref_rst_n] $ref_period

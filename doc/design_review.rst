@@ -126,7 +126,7 @@ run as a directed bench case on the design as it stands.
        at least.
      - serious
      - The 200-cycle bound holds for a flow with no other due flow in its slice and ``out_ready`` high. A slice
-       also starts at least one timeout flush every 64 cycles while a flow is due.
+       also starts at least one timeout flush every 65 cycles while a flow is due.
      - ``+test=flush`` (timeouts against their deadlines), ``+test=random`` (short timeouts)
    * - R16
      - A flow with a timeout of 0 and an open aggregate was due at once, so every in-order segment was followed by
@@ -138,10 +138,11 @@ run as a directed bench case on the design as it stands.
      - ``rst_n`` is asserted just after an edge. ``in_ready`` and ``out_valid`` were flops cleared through the
        reset synchronizer, so they stayed high for up to two edges, and a record could be taken by logic in reset.
      - serious
-     - ``in_ready`` and ``out_valid`` are their flops ANDed with the synchronizer's asynchronously asserted output,
-       so they fall without a clock edge.
-     - ``+test=core_reset`` (both low at every edge while ``rst_n`` is asserted, resets at several offsets in the
-       cycle)
+     - ``rst_n`` is sampled through a two-stage synchronizer. ``in_ready`` and ``out_valid`` are flops that fall on
+       the edge after its output falls, and the logic behind them enters reset one edge later, so a record or word
+       transferred on that edge is taken and then dropped. Both ports change only on clock edges.
+     - ``+test=core_reset`` (ports change only on edges, both low from the third edge while ``rst_n`` is asserted,
+       resets at several offsets in the cycle)
    * - R18
      - The ``ent_`` credit loop takes at least 4 cycles, so 4 credits sustain one word per cycle only if the merge
        takes every word in the cycle it arrives. One lost arbitration stalls the slice.

@@ -198,7 +198,7 @@ within its 49.95%, since it reaches the skid select without a register.
      - 40.05% and 49.95% of 10,000 ps
    * - ``rst_n``
      - both
-     - asynchronous, with one ``clk`` period from the pin to its synchronizer and no hold or removal check
+     - asynchronous, with one ``clk`` period from the pin to its synchronizer and no hold check
    * - ``ref_rst_n``
      - both
      - asynchronous, with one ``ref_clk`` period from the pin to its synchronizer
@@ -212,10 +212,11 @@ Reset
 -----
 
 ``rst_n`` resets the core domain and ``ref_rst_n`` the reference domain. Both are active low and may be asserted
-asynchronously. Each enters through its own two-flop reset synchronizer, which asserts at once and releases on the
-second edge of its clock. These four flops are the only ones with an asynchronous reset, and they are on no scan
-chain. The core reset is then pipelined once in the top and once more in each slice, so every level leaves reset on
-the same edge. All other flops reset synchronously.
+asynchronously. Each enters through its own two-flop synchronizer. The core's samples ``rst_n`` on both edges of
+``clk``, so ``in_ready`` and ``out_valid`` change only on clock edges. The reference domain's asserts at once and
+releases on the second edge of ``ref_clk``. Its two flops are the only ones with an asynchronous reset, and they are
+on no scan chain. The core reset is then pipelined once in the top and once more in each slice, so every level
+leaves reset on the same edge. All other flops reset synchronously.
 
 To bring an engine up:
 
@@ -229,7 +230,8 @@ To bring an engine up:
 
 The first tick comes 100 ``ref_clk`` cycles after ``ref_rst_n`` is released. Each reset may also be asserted alone
 at any time. A core reset drops the records and words in flight and clears every flow, policy row and counter, while
-the reference domain runs on. ``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` falls, without a clock edge.
+the reference domain runs on. ``in_ready`` and ``out_valid`` fall on the third ``clk`` edge after ``rst_n`` falls,
+and a record taken up to that edge is dropped.
 A reference reset stops the ticks, so open flows wait for their timeouts, and clearing the prescaler's toggle can
 give one extra tick. The core runs on and keeps taking records. Interface, section Resets, gives the rules. The bench
 tests them in its ``core_reset`` run (mid-traffic, with the FIFO full, and an access in the first cycle after each
@@ -248,7 +250,7 @@ A longer release keeps ``in_ready`` low for a while (design review R37, open). T
 one word that each record brings, and the output takes at most one word per cycle for all four slices together, so
 each held word keeps one record out at the input, less the 4 that the engine stores. With ``out_ready`` high and
 records offered on every cycle, ``in_ready`` is low for at most *H* - 4 cycles, where *H* counts the held words that
-leave the slices from the release until you first pause. A slice holds at most 128 words, so the largest backlog of
+leave the slices from the release until you first pause, or *H* - 3 where they leave through a flush. A slice holds at most 128 words, so the largest backlog of
 one slice costs 124 cycles. These cycles need not be consecutive.
 
 .. table:: Bound on the stall, ``SLOTS`` = 8
@@ -266,7 +268,7 @@ In the bench's ``exhaust`` run, one slice releases 144 words after sixteen hole 
 coming, and ``in_ready`` is low for 124 of the next 300 cycles, at the bound (``backlog_stall_cycles`` in
 ``runs/signoff.csv``, the same at both levels and revisions). No record or word is lost or reordered. Size the
 parser's buffer to hold one record for each cycle in which ``in_ready`` is low while it has a record to offer. Each
-cycle in which the DMA writer holds ``out_ready`` low and each timeout close word in that time can add one cycle.
+cycle in which the DMA writer holds ``out_ready`` low and each timeout flush in that time can add one cycle.
 Interface, section Release backlog, derives the bound and states its assumptions.
 
 Configuration

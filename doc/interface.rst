@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low, asserted asynchronously
+     - core reset, active low, sampled on ``clk`` through a synchronizer
    * - ``ref_clk``
      - in
      - 1
@@ -54,9 +54,11 @@ Ports
      - scan shift; hold ``scan_en`` low in functional mode
 
 A record is transferred on a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are both high. A word is
-transferred on a rising edge at which ``out_valid`` and ``out_ready`` are both high. While ``out_valid`` is high and
-``out_ready`` is low, ``out_data`` holds its value. ``in_ready`` may fall at any time. ``in_data`` is ignored while
-``in_valid`` is low.
+transferred on a rising edge at which ``out_valid`` and ``out_ready`` are both high. ``in_ready`` and ``out_valid``
+change only on a rising edge of ``clk``, and ``in_ready`` may fall on any edge. While ``in_ready`` is low,
+``in_valid`` and ``in_data`` may change. Only a transferred record counts. ``in_data`` is ignored while ``in_valid``
+is low. ``out_valid`` stays high and ``out_data`` holds its value until the word is transferred or ``rst_n`` is
+asserted.
 
 Ingress records
 ---------------
@@ -117,6 +119,7 @@ other bits describe the aggregate that the word belongs to.
 * ``pass`` marks a segment that belongs to no aggregate (uncoalesced). Its ``cause`` says why it passed. ``first``
   is never set on a pass word. Where ``last`` is clear on a pass word, ``info`` is zero.
 * ``cause`` is zero on a coalesced word whose ``last`` is clear.
+* ``info`` is zero on a coalesced word with neither ``first`` nor ``last``.
 
 .. list-table:: Causes
    :header-rows: 1
@@ -193,7 +196,7 @@ Writes to read-only or unlisted addresses are ignored.
      - ``FREE[k]``
      - read
      - 128
-     - free buffer references of slice *k*
+     - 128 less the segments that the slice's flows hold after every earlier record
 
 .. list-table:: Policy word
    :header-rows: 1
@@ -265,8 +268,8 @@ that passes. A timeout of 0 acts as a timeout of 1.
 **References.** A held segment keeps one of its slice's 128 buffer references from its hold until its word leaves
 the slice. A segment arrival also reserves one while it passes through the slice's pipeline, and gives it back there
 unless it is held. An arrival that would be held is flushed with cause resource when no reference is free at that
-point. Where fewer than 8 references of a slice are free, or words that the slice has released are still waiting for
-the output, either outcome is therefore possible, and the words follow the rules for the outcome taken. With the
+point. Where fewer than 8 references of a slice are free, or words of held segments, released or flushed, have not
+yet left the slice, either outcome is therefore possible, and the words follow the rules for the outcome taken. With the
 output drained and 8 or more references free, a hold always finds one.
 
 **Release.** The arrival is released, then each held segment whose sequence equals the end of the segment released
@@ -294,7 +297,7 @@ flushed for want of a slot, or time out.
 segment is due once a tick has brought its countdown to 0, and is then flushed with cause timeout. With a timeout
 of *T*, a flow becomes due between *T*-1 and *T* tick periods after its last arrival. Its flush leaves within 200
 cycles after that, where no other flow of its slice is due and ``out_ready`` is high. A slice starts at least one
-timeout flush every 64 cycles while any of its flows is due, even under full load. A timeout flush takes its place
+timeout flush every 65 cycles while any of its flows is due, even under full load. A timeout flush takes its place
 among the flow's records when the slice starts it, and whether it comes before or after an arrival of the same tick
 period is free. A ``FLUSH`` write and a timeout of one flow in the same period likewise give one close, with either
 cause.
@@ -335,15 +338,15 @@ Records take effect in the order in which they are transferred.
 * A read of a slice register is answered after every word that the slice produced for earlier records and for
   timeout flushes that it started before the read, and before any other word of that slice. Its counts include
   every earlier record.
-* Responses to reads of ``POLICY``, ``ID`` and ``FLUSH`` leave in the order of their reads. Their order against
-  segment words and slice-register responses is free.
+* Responses to the reads that the top answers (``POLICY``, ``ID``, ``FLUSH`` and unlisted addresses) leave in the
+  order of their reads. Their order against segment words and slice-register responses is free.
 * A write to ``FLUSH`` is ordered with the flow's segment records like a segment record.
 
 Rate and latency
 ----------------
 
-With ``out_ready`` held high, the engine accepts one record per cycle, including back-to-back segments of one flow,
-and every slice gives one word per segment. The release of held segments gives bursts of up to ``SLOTS`` + 1 words
+With ``out_ready`` held high, the engine accepts one record per cycle, including back-to-back segments of one flow
+and register reads among them, and every slice gives one word per segment. The release of held segments gives bursts of up to ``SLOTS`` + 1 words
 from one slice, which its output queue absorbs. While that queue is full, the slice stops returning credits, and
 ``in_ready`` falls once a record for that slice finds no credit. A release backlog drains at one word per cycle,
 so while records for that slice keep coming the engine takes fewer than one per cycle until it is gone (about 124
@@ -362,9 +365,11 @@ cycles need not be consecutive, because ``in_ready`` rises for a cycle each time
 entry.
 
 Count the held words *H* that leave the slices, released or flushed, from the release until you first pause. With
-``out_ready`` held high and no timeout flush in that time, ``in_ready`` is low for at most
+``out_ready`` held high, ``in_ready`` is low for at most
 
     *L* = max(0, *H* - 4) cycles of ``clk``.
+
+Where held words leave through a flush, *L* is max(0, *H* - 3).
 
 A release of *N* words is made by arrivals that each release themselves and up to ``SLOTS`` held segments, so at
 least *N* / (``SLOTS`` + 1) of the *N* words, rounded up, are arrivals, and *H* is at most *N* less that number. A
@@ -402,7 +407,8 @@ transferred in, and its word bypasses the slice's output queue. After a release,
 cycle, the slice's words pass through its output queue and word register, where two records wait and one word is
 formed, and its input queue holds two records more, because the top's credits for the slice run down to one. A
 segment then takes 17 cycles, so the engine holds 5 more records than before. The release's first word bypasses the
-output queue ahead of the held ones and leaves one idle cycle at the output. *L* is thus *H* + 1 - 5. The bench
+output queue ahead of the held ones and leaves one idle cycle at the output. *L* is thus *H* + 1 - 5. A flush sends
+its held words first and the arrival's pass word last, so that idle cycle is missing and *L* is *H* + 2 - 5. The bench
 measures 124 cycles for *N* = 144 and checks its figure against the bound (``+test=exhaust``,
 ``backlog_stall_cycles``).
 
@@ -414,7 +420,7 @@ The bound rests on these assumptions.
 * Records of other slices count like records of the releasing slice, since the output is shared. Held words that
   leave other slices in the same time add to *H*. Records that give no word (register writes, type 3 records and
   ``FLUSH`` writes of empty flows) only shorten the stall.
-* Each timeout flush in that time that gives a close word adds one cycle.
+* Each timeout flush in that time adds one cycle.
 * Each cycle in which ``out_valid`` is high and ``out_ready`` is low adds at most one cycle. The slices keep filling
   the output FIFO during such cycles, so an empty FIFO hides up to 128 of them, but the bound does not count on it.
   A DMA writer that takes fewer than one word per cycle for a long time limits the input to its own rate, which no
@@ -439,8 +445,11 @@ for at least 16 cycles of its own clock.
    * - Reset
      - Effect
    * - ``rst_n`` asserted
-     - ``in_ready`` and ``out_valid`` fall at once, without a clock edge, and stay low while it is asserted. Records and words in
-       flight are dropped. Every flow becomes empty, every policy row unwritten, every counter takes its reset value.
+     - ``rst_n`` is sampled on ``clk`` through a two-stage synchronizer. ``in_ready`` and ``out_valid`` fall on the
+       third rising edge of ``clk`` after ``rst_n`` falls (the fourth if it falls within the setup and hold window of
+       the first), and stay low while it is asserted. Words transferred before ``out_valid`` falls are correct and
+       in order. Records transferred from the fall of ``rst_n`` until ``in_ready`` falls, that edge included, are
+       dropped with every other record and word in flight. Every flow becomes empty, every policy row unwritten, every counter takes its reset value.
        Memory contents are not used again until written. The reference domain keeps running.
    * - ``rst_n`` released
      - ``in_ready`` rises within 8 cycles. The first record accepted is handled normally.

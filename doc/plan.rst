@@ -122,12 +122,14 @@ at each slice input. The synchronizer and its edge detector are outside the core
 extra tick. The crossing is constrained to one core period with no hold check, and the reason is written in the
 top's constraints.
 
-Each reset enters through its own reset synchronizer wrapper, which asserts asynchronously and releases on the
-second edge. These are the only flops with an asynchronous reset, and they stay out of the scan chains. Every other
-flop has a synchronous reset, because the kit's scan flops have none. The core reset is pipelined once in the top
-and registered once more at each slice, so every level leaves reset on the same edge. ``in_ready`` and ``out_valid``
-are their flops ANDed with the synchronizer's output, so they fall as soon as ``rst_n`` is asserted, without a clock
-edge. A reset clears flops, not memories. Each slice therefore keeps a valid bit per flow in flops and the top keeps
+Each reset enters through its own two-stage synchronizer wrapper. The reference reset's asserts asynchronously and
+releases on the second edge. Its two flops are the only ones with an asynchronous reset, and they stay out of the
+scan chains. The core reset's samples ``rst_n`` on both edges, because the parser and the DMA writer sample
+``in_ready`` and ``out_valid`` on ``clk`` and keep running through a core reset. Both ports are flops that fall on the
+edge after the synchronizer's output falls, and the top's logic enters reset one edge later, from the pipelined
+copy below, so a record or word transferred on that edge is taken by logic out of reset and dropped with the rest.
+Every other flop has a synchronous reset, because the kit's scan flops have none. The core reset is pipelined once
+in the top and registered once more at each slice, so every level leaves reset on the same edge. A reset clears flops, not memories. Each slice therefore keeps a valid bit per flow in flops and the top keeps
 a written bit per policy row. Memory contents after power-up or scan shift are never used. The behaviour of each
 reset alone and its minimum width of 16 cycles are given in Interface, section Resets.
 
@@ -187,6 +189,16 @@ Both sides of every slice port are registered, so a path between the levels is o
 streams therefore run on credits. The top holds 8 ``seg_`` credits per slice against the slice's 8-entry input
 queue. The slice holds 6 ``ent_`` credits against a 6-word queue per slice in the merge, because the credit loop
 takes at least 4 cycles and one lost arbitration must not stall the slice.
+
+Reads that the top answers (``POLICY``, ``ID``, ``FLUSH`` and unlisted addresses) reserve an entry of a 9-entry
+response queue when they leave the input skid buffer, and give it back when the merge takes the response. A response
+is ready for arbitration 2 edges after its read leaves the skid buffer, a slice word 8 edges after its record, so a
+response can meet the words of the 6 records that left before it. With one record per cycle, one word or response
+per record and the FIFO never full, the merge takes one item on every edge of a busy period, while at most the
+records of that period and of the 6 edges before it bring items. At most 6 items therefore wait after any edge, and
+at most 2 reads are between the skid buffer and the queue, so at most 8 entries are reserved when the next read
+comes, and a read never waits for an entry. Held words and timeout flushes bring extra words, which Interface,
+section Release backlog, accounts for.
 
 The engine takes one record per cycle: 870 M segments/s at A0 and 900 M at B0, above the 595 M packets/s of
 minimum frames at 400GbE.

@@ -19,7 +19,10 @@ stage = scripts/stage.sh $(STAGES) $(1) "$(2)" "$(strip $(3))" $(4)
 # Inputs of each kind of stage, as paths of the repository
 # The slice's rounds read only the round scripts among eco/, and the top's build stages leave out its closing rounds
 # (mk/rsc_top_close.mk) and B0 round (mk/eco_top.mk), so that a change to the top's rounds redoes no earlier stage.
-SLICE_INPUTS := Makefile mk/rsc_slice.mk designs/rsc_slice.json rtl flow/lib flow/rsc_slice \
+# The slice's stages read only the RTL files that its design description lists, so that a change to the top's RTL
+# redoes none of them.
+SLICE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rsc_slice.json"))["files"]))')
+SLICE_INPUTS := Makefile mk/rsc_slice.mk designs/rsc_slice.json $(SLICE_RTL_FILES) flow/lib flow/rsc_slice \
   constraints/rsc_slice.sdc scripts/check_floorplan.tcl
 SLICE_CLOSE_INPUTS := $(SLICE_INPUTS) eco/timing_round.tcl eco/lib.tcl eco/clock_window.tcl
 SLICE_ECO_INPUTS := $(SLICE_CLOSE_INPUTS) mk/eco.mk eco/b0_report.tcl

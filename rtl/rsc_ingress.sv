@@ -5,6 +5,7 @@ module rsc_ingress
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    accept,
 
   input  logic                    in_valid,
   output logic                    in_ready,
@@ -56,7 +57,7 @@ module rsc_ingress
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ head_pop;
       count <= count_next;
-      in_ready <= count_next != 2'd2;
+      in_ready <= accept && count_next != 2'd2;
     end
   end
 

@@ -10,6 +10,7 @@ module rsc_out_skid
   input  logic [WORD_WIDTH-1:0] read_data,
   output logic                  read_room,
 
+  input  logic                  accept,
   output logic                  out_valid,
   input  logic                  out_ready,
   output logic [WORD_WIDTH-1:0] out_data
@@ -30,9 +31,10 @@ module rsc_out_skid
       out_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else if (advance) begin
-      out_valid <= spare_valid || read_pending;
+      out_valid <= accept && (spare_valid || read_pending);
       spare_valid <= spare_valid && read_pending;
     end else begin
+      out_valid <= accept;
       spare_valid <= spare_valid || read_pending;
     end
   end

@@ -32,7 +32,9 @@ module rsc_steer
   input  logic                      response_pop
 );
 
-  localparam int RESPONSE_DEPTH = 4;
+  // A response reaches the merge 6 cycles ahead of a slice word of the same dispatch cycle, so up to 6 responses
+  // wait there behind older words while 2 more are on their way; the ninth entry keeps a read from ever waiting.
+  localparam int RESPONSE_DEPTH = 9;
   localparam int BODY_WIDTH = REC_SEQ_HI + 1;
 
   logic [8:0]            segment_flow;
@@ -65,7 +67,7 @@ module rsc_steer
 
   logic [SLICES-1:0]     credit_return;
   logic [SLICES-1:0][3:0] credits;
-  logic [2:0]            response_reserved;
+  logic [3:0]            response_reserved;
   logic [511:0]          written;
 
   logic [SLICES-1:0]     stage_slice_valid;
@@ -123,7 +125,7 @@ module rsc_steer
 
   // Wait for a slice credit or a response entry
   assign target_ready = credits[target_slice] != 4'd0;
-  assign response_space = response_reserved != 3'(RESPONSE_DEPTH);
+  assign response_space = response_reserved != 4'(RESPONSE_DEPTH);
 
   always_comb begin
     if (to_slice) begin
@@ -188,7 +190,7 @@ module rsc_steer
     if (!rst_n) begin
       response_reserved <= '0;
     end else begin
-      response_reserved <= response_reserved + {2'b0, dispatch && top_read} - {2'b0, response_pop};
+      response_reserved <= response_reserved + {3'b0, dispatch && top_read} - {3'b0, response_pop};
     end
   end
 
@@ -284,7 +286,7 @@ module rsc_steer
       for (int k = 0; k < SLICES; k++) begin
         assert (credits[k] <= 4'(SEG_CREDITS));
       end
-      assert (response_reserved <= 3'(RESPONSE_DEPTH));
+      assert (response_reserved <= 4'(RESPONSE_DEPTH));
     end
   end
 

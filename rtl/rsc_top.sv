@@ -26,8 +26,6 @@ module rsc_top
   logic                                logic_reset_q;
   logic                                logic_reset_n;
   logic                                tick;
-  logic                                ingress_ready;
-  logic                                output_valid;
 
   logic                                head_valid;
   logic [1:0]                          head_type;
@@ -64,7 +62,9 @@ module rsc_top
   logic                                fifo_read_room;
 
   // Synchronize the core reset
-  rsc_reset_sync u_core_reset (
+  rsc_reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_core_reset (
     .clk(clk),
     .async_rst_n(rst_n),
     .sync_rst_n(core_reset_n)
@@ -76,12 +76,9 @@ module rsc_top
     logic_reset_q <= slice_reset_n;
   end
 
-  // Enter reset on the synchronizer's output, so every register is cleared on the next edge
-  assign logic_reset_n = core_reset_n && logic_reset_q;
-
-  // Drop both handshakes as soon as rst_n falls, ahead of any clock edge
-  assign in_ready = ingress_ready && core_reset_n;
-  assign out_valid = output_valid && core_reset_n;
+  // Close both ports on the edge after the synchronizer takes the reset, and reset the logic one edge later.
+  // A record or word transferred on that edge is then taken by logic out of reset and dropped with the rest.
+  assign logic_reset_n = slice_reset_n && logic_reset_q;
 
   // Reference domain and tick
   rsc_ref_tick u_ref_tick (
@@ -96,8 +93,9 @@ module rsc_top
   rsc_ingress u_ingress (
     .clk(clk),
     .rst_n(logic_reset_n),
+    .accept(core_reset_n),
     .in_valid(in_valid),
-    .in_ready(ingress_ready),
+    .in_ready(in_ready),
     .in_data(in_data),
     .head_valid(head_valid),
     .head_type(head_type),
@@ -269,7 +267,8 @@ module rsc_top
     .read_pending(fifo_read_pending),
     .read_data(fifo_read_data),
     .read_room(fifo_read_room),
-    .out_valid(output_valid),
+    .accept(core_reset_n),
+    .out_valid(out_valid),
     .out_ready(out_ready),
     .out_data(out_data)
   );

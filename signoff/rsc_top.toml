@@ -48,8 +48,13 @@ reason = "the tick toggle of the reference domain enters the core through a thre
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ref_rst_n"]
-reason = "outside resets, asserted asynchronously and released through reset synchronizers"
+from = ["rst_n"]
+reason = "outside core reset, sampled on both edges by a two-stage synchronizer, whose output alone reaches the port registers and the logic"
+
+[[crossing]]
+scheme = "reset"
+from = ["ref_rst_n"]
+reason = "outside reference reset, asserted asynchronously into the reference domain and released through its reset synchronizer; no port is driven from it but through registers"
 
 [[crossing]]
 scheme = "static"
