@@ -95,7 +95,11 @@ stage-top-b0: stage-top-close stage-slice-b0-views
 	$(call stage,top-b0,top-close slice-b0-views,$(TOP_ECO_INPUTS),$(STAGE_MAKE) top-b0)
 
 # Sign-off of each level and variant
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -D variant=$(2) -j $(THREADS) --out $(SIGNOFF_OUT)/$(1)-$(2)
+# SIGNOFF_RUN_FLAGS=--record renews runs/signoff.csv after a change that moves the figures; it is part of the stages'
+# keys, so a later run without it repeats them.
+SIGNOFF_RUN_FLAGS ?=
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -D variant=$(2) -j $(THREADS) $(SIGNOFF_RUN_FLAGS) \
+  --out $(SIGNOFF_OUT)/$(1)-$(2)
 stage-run-slice-a0: stage-slice-views
 	$(call stage,run-slice-a0,slice-views,$(SIGNOFF_INPUTS),$(call signoff_run,rsc_slice,a0))
 stage-run-top-a0: stage-top-close

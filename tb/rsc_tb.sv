@@ -80,6 +80,23 @@ module rsc_tb;
   int         in_ready_low_cycles = 0;
   int         out_stall_cycles = 0;
 
+  // Core reset as the ports see it: both fall on the third rising edge after rst_n falls, and the records taken
+  // until then are dropped
+  localparam int RESET_PORT_EDGES = 3;
+  bit         ready_before_reset = 1'b0;
+  bit         valid_before_reset = 1'b0;
+  int         reset_ready_edges = 0;
+  int         reset_valid_edges = 0;
+  int         reset_words = 0;
+  logic [127:0] reset_records [$];
+  bit         dropped_handle [logic [39:0]];
+
+  // Port changes against the rising edges of clk
+  realtime    last_rise_ns = 0;
+  bit         edge_judged = 1'b0;
+  int         ready_changes = 0;
+  int         valid_changes = 0;
+
   // Handle ledger
   int         handle_owner [logic [39:0]];
   bit         handle_issued [logic [39:0]];
@@ -136,6 +153,7 @@ module rsc_tb;
     high_ps = period_ps / 2;
     forever begin
       #(real'(period_ps - high_ps) / 1000.0);
+      last_rise_ns = $realtime;
       clk = 1'b1;
       #(real'(high_ps) / 1000.0);
       clk = 1'b0;
@@ -227,15 +245,19 @@ module rsc_tb;
     if (!rst_n) begin
       reset_edges += 1;
       release_edges = 0;
-      if (reset_edges == 2) judging = 1'b1;
-      if (judging) begin
-        if (in_ready !== 1'b0) error("in_ready high during core reset");
-        if (out_valid !== 1'b0) error("out_valid high during core reset");
-      end
+      if (reset_edges == RESET_PORT_EDGES + 1) judging = 1'b1;
       if (reset_edges == 1) begin
-        model.core_reset();
-        handle_owner.delete();
-        foreach (watched[f]) seen[f].delete();
+        reset_ready_edges = 0;
+        reset_valid_edges = 0;
+        reset_words = 0;
+        reset_records.delete();
+      end
+      if (reset_edges <= RESET_PORT_EDGES) begin
+        if (in_ready === 1'b1) reset_ready_edges += 1;
+        if (out_valid === 1'b1) reset_valid_edges += 1;
+      end else if (judging) begin
+        if (in_ready !== 1'b0) error("in_ready high during core reset, past the third edge after rst_n fell");
+        if (out_valid !== 1'b0) error("out_valid high during core reset, past the third edge after rst_n fell");
       end
       waiting_ready = 1'b1;
     end else begin
@@ -256,7 +278,12 @@ module rsc_tb;
     if (in_valid && in_ready) begin
       accepted_count += 1;
       last_in_cycle = cycle;
-      if (rst_n && judging) begin
+      if (judging && !rst_n) begin
+        // Taken after rst_n fell, so dropped with everything else in flight
+        if (trace) $display("IN  dropped cycle %0d: %h", cycle, in_data);
+        reset_records.push_back(in_data);
+        if (in_data[REC_TYPE_HI:REC_TYPE_LO] == RECORD_SEGMENT) dropped_handle[in_data[REC_HANDLE_HI:REC_HANDLE_LO]] = 1'b1;
+      end else if (rst_n && judging) begin
         if (trace) $display("IN  %0d cycle %0d: %h", record_count, cycle, in_data);
         model.record(in_data, record_count, cycle, $realtime);
         if (in_data[REC_TYPE_HI:REC_TYPE_LO] == RECORD_SEGMENT) begin
@@ -270,11 +297,14 @@ module rsc_tb;
     end
     if (judging && rst_n && !in_ready) in_ready_low_cycles += 1;
 
-    // Output transfer
-    if (judging && rst_n && out_valid && out_ready) begin
+    // Output transfer; words that leave before out_valid falls in a core reset are judged like any other
+    if (judging && (rst_n || reset_edges <= RESET_PORT_EDGES) && out_valid && out_ready) begin
       if (trace) $display("OUT cycle %0d: %s", cycle, word_text(out_data));
+      if (!rst_n) reset_words += 1;
       if (out_data[WORD_KIND_HI:WORD_KIND_LO] == WORD_SEGMENT) begin
-        if (!handle_owner.exists(out_data[WORD_HANDLE_HI:WORD_HANDLE_LO])) begin
+        if (dropped_handle.exists(out_data[WORD_HANDLE_HI:WORD_HANDLE_LO])) begin
+          error($sformatf("word of a record taken after rst_n fell: %s", word_text(out_data)));
+        end else if (!handle_owner.exists(out_data[WORD_HANDLE_HI:WORD_HANDLE_LO])) begin
           error($sformatf("handle of no outstanding segment record (lost elsewhere or given twice): %s",
                           word_text(out_data)));
         end else begin
@@ -301,19 +331,46 @@ module rsc_tb;
       model.stalls += 1;
     end
 
-    // Output held under back-pressure
-    if (judging && rst_n && hold_valid) begin
+    // Output held under back-pressure, until the edge at which a core reset may drop it
+    if (judging && hold_valid) begin
       if (out_valid !== 1'b1) error("out_valid fell while out_ready was low");
       else if (out_data !== hold_data) error($sformatf("out_data changed while out_ready was low: %s then %s",
                                                        word_text(hold_data), word_text(out_data)));
     end
-    hold_valid = rst_n && out_valid && !out_ready;
+    hold_valid = (rst_n || reset_edges < RESET_PORT_EDGES) && out_valid && !out_ready;
     hold_data = out_data;
 
+    // Clear the model once no word of the old state can leave
+    if (!rst_n && reset_edges == RESET_PORT_EDGES) begin
+      model.core_reset();
+      handle_owner.delete();
+      foreach (watched[f]) seen[f].delete();
+    end
+
     // Timeout deadlines
-    if (check_deadlines && judging && cycle % 16 == 0) begin
+    if (check_deadlines && judging && rst_n && cycle % 16 == 0) begin
       message = model.missed_deadline($realtime);
       if (message != "") error(message);
+    end
+  end
+
+  // Port changes away from a rising edge of clk, as rst_n falls for example
+  always @(in_ready) begin
+    if (edge_judged) begin
+      ready_changes += 1;
+      if ($realtime > last_rise_ns + 0.0005) begin
+        error($sformatf("in_ready went to %b %0.3f ns after a rising edge of clk", in_ready, $realtime - last_rise_ns));
+      end
+    end
+  end
+
+  always @(out_valid) begin
+    if (edge_judged) begin
+      valid_changes += 1;
+      if ($realtime > last_rise_ns + 0.0005) begin
+        error($sformatf("out_valid went to %b %0.3f ns after a rising edge of clk", out_valid,
+                        $realtime - last_rise_ns));
+      end
     end
   end
 
@@ -471,6 +528,7 @@ module rsc_tb;
     ready_mode = 0;
     @(negedge clk);
     while (!in_ready) @(negedge clk);
+    edge_judged = 1'b1;
     progress("engine out of reset");
   endtask
 
@@ -503,6 +561,8 @@ module rsc_tb;
                        model.holds_taken, model.either_holds, model.resource_taken, model.most_worlds));
     progress($sformatf("pure acknowledgements %0d, records that met their flow's timeout flush %0d", model.pure_acks,
                        model.timeout_races));
+    progress($sformatf("port changes: in_ready %0d, out_valid %0d, each judged against the rising edges of clk",
+                       ready_changes, valid_changes));
     for (int c = 1; c < 8; c++) begin
       progress($sformatf("cause %-8s closes %0d, words %0d, close words %0d", cause_name(3'(c)),
                          model.closes_by_cause[c], model.words_by_cause[c], model.close_words_by_cause[c]));
@@ -2176,6 +2236,88 @@ module rsc_tb;
 
   // ------------------------------------------------------------------
   // Registers, unmapped addresses and reserved records
+
+  // Offer one record and count the cycles in which it found in_ready low; the first such cycle of the pattern is
+  // kept, counted from 1
+  task automatic offer_counted(logic [127:0] r, longint start_cycle, inout int low, inout longint first_low);
+    int low_mark;
+    longint offered;
+    low_mark = in_ready_low_cycles;
+    offered = cycle + 1 - start_cycle;
+    send(r);
+    if (in_ready_low_cycles != low_mark && first_low < 0) first_low = offered;
+    low += in_ready_low_cycles - low_mark;
+  endtask
+
+  // POLICY reads between in-order segments of one flow, one record per cycle with out_ready high: the engine takes
+  // one record per cycle and no held word is waiting, so in_ready must stay high throughout
+  task automatic reads_among_segments(int f);
+    localparam int BLOCKS = 10;
+    localparam int RUN = 6;
+    localparam int MIXED = 2000;
+    longint start_cycle;
+    longint first_low;
+    int block_low;
+    int mixed_low;
+    int segments;
+    int reads;
+    logic [31:0] seq;
+    seq = 32'h3000_0000;
+    segments = 0;
+    reads = 0;
+    flush_all_flows();
+    drain(3000, "before the reads among segments");
+    set_policy(f, 1'b1, 255, 65535);
+    idle(40);
+    if (!in_ready) error("test: in_ready low with the engine idle");
+
+    // Ten blocks of six segments and six reads
+    progress($sformatf("blocks of %0d segments and %0d POLICY reads of flow %0d", RUN, RUN, f));
+    start_cycle = cycle;
+    first_low = -1;
+    block_low = 0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      for (int n = 0; n < RUN; n++) begin
+        offer_counted(segment_record(9'(f), seq, 16'd100, new_handle(), ACK, filler()), start_cycle, block_low,
+                      first_low);
+        seq += 100;
+        segments += 1;
+      end
+      for (int n = 0; n < RUN; n++) begin
+        offer_counted(read_record(16'(f), 8'(next_tag), filler()), start_cycle, block_low, first_low);
+        next_tag += 1;
+        reads += 1;
+      end
+    end
+    progress($sformatf("blocks: in_ready low on %0d cycles while %0d records were offered, the first on cycle %0d",
+                       block_low, 2 * RUN * BLOCKS, first_low));
+
+    // Segments and reads at random, half each
+    mixed_low = 0;
+    first_low = -1;
+    start_cycle = cycle;
+    for (int n = 0; n < MIXED; n++) begin
+      if (rng.chance(1, 2)) begin
+        offer_counted(segment_record(9'(f), seq, 16'd100, new_handle(), ACK, filler()), start_cycle, mixed_low,
+                      first_low);
+        seq += 100;
+        segments += 1;
+      end else begin
+        offer_counted(read_record(16'(f), 8'(next_tag), filler()), start_cycle, mixed_low, first_low);
+        next_tag += 1;
+        reads += 1;
+      end
+    end
+    progress($sformatf("random mix: in_ready low on %0d cycles while %0d records were offered, the first on cycle %0d",
+                       mixed_low, MIXED, first_low));
+    if (block_low + mixed_low > 0) begin
+      error($sformatf("in_ready fell on %0d cycles among %0d segments and %0d POLICY reads with out_ready high",
+                      block_low + mixed_low, segments, reads));
+    end
+    flush_flow(f);
+    drain(3000, "reads among segments");
+  endtask
+
   task automatic test_config();
     segment_t openers [FLOWS];
     logic [15:0] unmapped [16] = '{16'h0202, 16'h0203, 16'h02FF, 16'h0303, 16'h030F, 16'h0313, 16'h0323,
@@ -2306,6 +2448,8 @@ module rsc_tb;
     end
     progress($sformatf("short timeouts: %0d of %0d flows without their timeout close", k, FLOWS));
     if (k != 0) error($sformatf("%0d flows gave no timeout close", k));
+
+    reads_among_segments(4 * 9 + 2);
     finish_run();
   endtask
 
@@ -2314,12 +2458,17 @@ module rsc_tb;
   task automatic core_reset_pulse(realtime offset_ns, int hold_cycles, logic [127:0] first_record);
     @(posedge clk);
     #(offset_ns);
+    ready_before_reset = in_ready === 1'b1;
+    valid_before_reset = out_valid === 1'b1;
     rst_n = 1'b0;
+    progress($sformatf("core reset asserted %0.0f%% into the cycle", 100.0 * offset_ns / period_ns));
+
+    // Keep offering records until the ports must be low, as a parser that cannot see the reset would
+    repeat (RESET_PORT_EDGES + 1) @(negedge clk);
     abort_send = 1'b1;
-    #(0.002);
-    if (in_ready !== 1'b0 || out_valid !== 1'b0) error("in_ready or out_valid still high just after rst_n fell");
-    progress("core reset asserted");
-    repeat (hold_cycles) @(negedge clk);
+    progress($sformatf("in_ready high on %0d and out_valid on %0d of the %0d edges after rst_n fell: %0d records dropped, %0d words judged",
+                       reset_ready_edges, reset_valid_edges, RESET_PORT_EDGES, reset_records.size(), reset_words));
+    repeat (hold_cycles - RESET_PORT_EDGES - 1) @(negedge clk);
     wait (!sender_busy);
     abort_send = 1'b0;
     in_valid = 1'b0;
@@ -2329,6 +2478,87 @@ module rsc_tb;
     // The first record waits at the port, so it is taken in the first cycle in_ready is high
     @(negedge clk);
     send(first_record);
+  endtask
+
+  // Offer in-order segments of a group of flows, one record per cycle, until the sender is stopped
+  task automatic in_order_stream(int first_flow, int count);
+    int f;
+    for (int n = 0; !abort_send; n++) begin
+      f = first_flow + n % count;
+      seg(f, next_seq[f], 100);
+      next_seq[f] += 100;
+    end
+    sender_busy = 1'b0;
+  endtask
+
+  // Points of the cycle, after a rising edge of clk, at which rst_n falls
+  real reset_fractions [5] = '{0.05, 0.30, 0.50, 0.87, 0.96};
+
+  // Assert rst_n alone while records are taken and words leave on every edge. The records taken after rst_n fell
+  // must leave nothing behind, so the next in-order segment of each of their flows opens a new aggregate.
+  task automatic reset_in_flowing_traffic(real fraction);
+    localparam int FIRST_FLOW = 16;
+    localparam int STREAM_FLOWS = 16;
+    int steady;
+    int f;
+    int flows [$];
+    segment_t openers [$];
+    logic [127:0] dropped [$];
+    string what;
+    what = $sformatf("reset %0.0f%% into the cycle", 100.0 * fraction);
+    ready_mode = 0;
+    for (int i = 0; i < STREAM_FLOWS; i++) set_policy(FIRST_FLOW + i, 1'b1, 255, 65535);
+
+    // Fill the pipeline
+    sender_busy = 1'b1;
+    fork
+      in_order_stream(FIRST_FLOW, STREAM_FLOWS);
+    join_none
+    steady = 0;
+    for (int n = 0; n < 200 && steady < 24; n++) begin
+      @(negedge clk);
+      steady = in_ready === 1'b1 && out_valid === 1'b1 ? steady + 1 : 0;
+    end
+    if (steady < 24) error($sformatf("test: %s: in_ready and out_valid were not both high for 24 cycles", what));
+
+    core_reset_pulse(period_ns * fraction, 20, write_record(16'(FIRST_FLOW), policy_word(1'b1, 255, 65535),
+                                                            filler()));
+    dropped = reset_records;
+
+    // Judge the edges before the ports fell
+    if (!ready_before_reset || !valid_before_reset) begin
+      error($sformatf("test: %s: in_ready %b and out_valid %b as rst_n fell, both must be high", what,
+                      ready_before_reset, valid_before_reset));
+    end
+    if (reset_ready_edges != RESET_PORT_EDGES) begin
+      error($sformatf("%s: in_ready high on %0d of the %0d edges before it falls, so records were refused early",
+                      what, reset_ready_edges, RESET_PORT_EDGES));
+    end
+    if (reset_valid_edges != RESET_PORT_EDGES) begin
+      error($sformatf("%s: out_valid high on %0d of the %0d edges before it falls, so words were held back early",
+                      what, reset_valid_edges, RESET_PORT_EDGES));
+    end
+    if (dropped.size() != reset_ready_edges || reset_words != reset_valid_edges) begin
+      error($sformatf("test: %s: %0d records and %0d words moved on edges with both handshakes high, not %0d and %0d",
+                      what, dropped.size(), reset_words, reset_ready_edges, reset_valid_edges));
+    end
+
+    // Continue each flow that lost a record in the reset
+    for (int i = 1; i < STREAM_FLOWS; i++) set_policy(FIRST_FLOW + i, 1'b1, 255, 65535);
+    foreach (dropped[i]) begin
+      f = int'(dropped[i][REC_FLOW_HI:REC_FLOW_LO]);
+      flows.push_back(f);
+      watch(f);
+      seg(f, dropped[i][REC_SEQ_HI:REC_SEQ_LO] + 32'(dropped[i][REC_LENGTH_HI:REC_LENGTH_LO]), 100);
+      openers.push_back(last_segment);
+      flush_flow(f);
+    end
+    read_slices();
+    drain(1000, what);
+    foreach (flows[i]) begin
+      expect_words($sformatf("%s: segment after the one taken in the reset", what), flows[i],
+                   '{opening(flows[i], openers[i]), close_word(CAUSE_COMMAND, totals(1, 100), 9'(flows[i]))});
+    end
   endtask
 
   task automatic test_core_reset();
@@ -2437,6 +2667,9 @@ module rsc_tb;
     for (int n = 0; n < 12; n++) seg(8, 32'd9100 + 32'(100 * n), 100);
     read_register(ADDR_SLICE_BASE + 16'h00);
     drain(1000, "after the reset behind a full FIFO");
+
+    progress("core reset alone at points across the cycle, with a record and a word on every edge");
+    foreach (reset_fractions[i]) reset_in_flowing_traffic(reset_fractions[i]);
 
     // Ticks kept running through the core resets
     progress("timeout after the core resets");
