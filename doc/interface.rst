@@ -437,7 +437,8 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``ref_rst_n`` the reference domain. Each may be asserted alone at any time,
-for at least 16 cycles of its own clock.
+for at least 16 cycles of its own clock. After power-up, ``in_ready`` and ``out_valid`` are undefined until the
+third rising edge of ``clk`` with ``rst_n`` low.
 
 .. list-table::
    :header-rows: 1

@@ -66,9 +66,19 @@ module rsc_ingress
   assign head_type = head[HELD_WIDTH-1:HELD_WIDTH-2];
   assign head_fields = head[REC_FLOW_HI:0];
 
+  // Judge nothing before the first reset
+  // The core reset reaches this logic only through clocked stages, so the first edges see the flops' starting values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check skid bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !head_pop && count == 2'd2));
       assert (!(head_pop && !head_valid));
     end

@@ -52,9 +52,19 @@ module rsc_out_skid
     end
   end
 
+  // Judge nothing before the first reset
+  // The core reset reaches this logic only through clocked stages, so the first edges see the flops' starting values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that no word is overwritten
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(!advance && spare_valid && read_pending));
     end
   end

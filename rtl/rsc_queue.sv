@@ -68,9 +68,19 @@ module rsc_queue #(
   assign head_valid = count != '0;
   assign head_data = entry[read_pointer];
 
+  // Judge nothing before the first reset
+  // The core reset reaches this logic only through clocked stages, so the first edges see the flops' starting values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check credit discipline
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == COUNT_WIDTH'(DEPTH)));
       assert (!(pop && !head_valid));
     end

@@ -280,9 +280,19 @@ module rsc_steer
     .head_data(response_data)
   );
 
+  // Judge nothing before the first reset
+  // The core reset reaches this logic only through clocked stages, so the first edges see the flops' starting values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check credit bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int k = 0; k < SLICES; k++) begin
         assert (credits[k] <= 4'(SEG_CREDITS));
       end
