@@ -15,16 +15,18 @@ power grid and clock tree are the same in both, so one footprint serves either r
    =====================  ========  ==========  ==========  =============================================
    Level                  Revision  Setup (SS)  Hold (FF)   Run
    =====================  ========  ==========  ==========  =============================================
-   ``rsc_top``            A0        +27.9 ps    +9.6 ps     SIGNOFF PASS rsc_top-a0, run top-a0-close7
-   ``rsc_top``            B0        +42.2 ps    +10.0 ps    SIGNOFF PASS rsc_top-b0, run clean-signoff1
-   ``rsc_slice``          A0        +6.1 ps     +8.1 ps     SIGNOFF PASS rsc_slice-a0, run slice-a0-rebuild2
-   ``rsc_slice``          B0        +33.9 ps    +10.0 ps    SIGNOFF PASS rsc_slice-b0, run slice-b0-rebuild2
-   both levels, flat      A0        +6.1 ps     +8.1 ps     ``make top-flat-timing``, run clean-signoff1
-   both levels, flat      B0        +15.8 ps    +10.0 ps    ``make top-flat-timing``, run clean-signoff1
+   ``rsc_slice``          A0        +6.1 ps     +8.1 ps     SIGNOFF PASS rsc_slice-a0, run clean-signoff3
+   ``rsc_slice``          B0        +33.9 ps    +10.0 ps    SIGNOFF PASS rsc_slice-b0, run clean-signoff3
+   ``rsc_top``            A0        open        open        run top-a0-reset2, not yet signed off
+   ``rsc_top``            B0        open        open        not yet built
    =====================  ========  ==========  ==========  =============================================
 
-Note that ``make signoff`` has not yet run from a clean checkout to its end without a failed stage (run
-clean-signoff1), and that the release backlog of design review R37 is open (see Back-pressure).
+The top was laid out again for the registered ``in_ready`` and ``out_valid`` of Interface, section Resets, and its
+sign-off, its B0 round, flat timing and the checks of both revisions are still to run. The top that run
+clean-signoff2 signed off at both revisions, with flat timing and every check, had the earlier reset ports and is
+not delivered. Figures of the top below that name an earlier run (clean-signoff1, clean-signoff2 or a top-a0 or
+top-b0 run before top-a0-reset2) were read on that top, and stand until the new top's runs replace them. The
+release backlog of design review R37 is open (see Back-pressure).
 
 Outline and pins
 ----------------

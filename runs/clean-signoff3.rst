@@ -1,0 +1,82 @@
+Clean sign-off 3: the top laid out again for the registered reset ports
+=======================================================================
+
+The top's RTL changed in two places. ``rst_n`` is now sampled on both edges by a two-stage synchronizer, so
+``in_ready`` and ``out_valid`` are flops that fall on the edge after the synchronizer's output falls, and the top's
+logic enters reset one edge later. Top reads reserve one of 9 response entries instead of 4. The slice's RTL did not
+change. This run builds everything again on a new machine, from an empty build folder in the working checkout, with
+``make`` stage targets at 8 threads a stage and at most two large jobs at once.
+
+Slice
+-----
+
+The slice's stages now key on the slice's own RTL files (``mk/signoff.mk``), so the top's RTL changes redo none of
+them. They ran at commit ``d48646d`` and repeated run clean-signoff2 figure for figure: router violations 18,894,
+3,223, 2,782 and on to 0, the same rounds at B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Started (UTC)
+     - Time
+   * - slice-synth to slice-grt
+     - 22:57
+     - 19 min
+   * - slice-route
+     - 23:16
+     - 38 min
+   * - slice-final, slice-close, slice-views
+     - 23:54
+     - 28 min
+   * - slice-b0, slice-b0-views
+     - 00:20
+     - 59 min
+
+Sign-off of the slice at ``461e590`` (bench of ``b966117``), with ``--record``::
+
+   SIGNOFF PASS rsc_slice-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rsc_slice-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +6.1 and +33.9 ps, hold +8.1 and +10.0 ps, 45,203 cells synthesized. The recorded rows of both are byte for
+byte those that ``runs/signoff.csv`` held before. An earlier pair of slice sign-offs at ``b966117`` failed gatesim
+from seed 2 and from all ones: the top, which those runs keep in RTL, started from random flops, and with the reset
+no longer asserted asynchronously its logic ran for the first edges before the reset reached it, so the steering's
+credit assertion fired. Commit ``461e590`` makes each top module's assertions wait for a cycle with its reset low,
+as the slice's do, and ``signoff run signoff/rsc_slice.toml --only gatesim`` then passed 24 of 24.
+
+Top
+---
+
+Run top-a0-reset1 laid out the top at ``d48646d``. It reached the closing round: router violations 7,923, 951, 638,
+20 and 0, and the round's hold repair ended at +11.1 ps setup and +10.0 ps hold before its detailed route. It was
+stopped at 02:00 UTC, because the assertion change of ``461e590`` changes the synthesized netlist (15,824 cells
+against 15,797, with a different mapping), so the database would no longer be what the committed files build.
+
+Run top-a0-reset2 lays out the top at ``461e590``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Started (UTC)
+     - Time
+     - Figures
+   * - top-synth to top-cts
+     - 02:01
+     - 6 min
+     - 15,824 cells synthesized, slices as macros
+   * - top-route
+     - 02:07
+     - 53 min
+     - router violations 7,484, 980, 555, 14, 3, 3, 0
+   * - top-final
+     - 03:00
+     - 8 min
+     - extracted: setup -1.8 ps (one endpoint), hold +0.3 ps, 18 slew misses
+   * - top-close
+     - 03:08
+     -
+     - round 1 after setup repair: +12.8 ps slow, hold +0.3 ps before its hold repair
+
+``runs/top-a0-reset2-routed.png`` is the routed base top (the flow's ``final_all`` picture, scaled).

@@ -11,11 +11,21 @@ ECO on the frozen A0 databases.
 
 ## State
 
-Both levels pass sign-off at both revisions at the final inputs. Run clean-signoff2 built everything by `make -j2
-signoff` from a fresh clone of `f07e1e9` with an empty build folder, was restarted after the top's closing round at
-`8e97c87` (no flow input changed) and ended at 13:33 UTC with no failed stage: SIGNOFF PASS rsc_slice-a0,
-rsc_slice-b0, rsc_top-a0 and rsc_top-b0, every project check on both revisions and flat timing on both. Its figures
-equal those of run clean-signoff1 and of `runs/signoff.csv`, which the table gives.
+The figures here come from commit `461e590` unless a row names an earlier run.
+
+The top's RTL changed at `461e590`: `rst_n` is sampled on `clk` by a two-stage synchronizer, so `in_ready` and
+`out_valid` are flops that change only on clock edges, and top reads have 9 response entries, so that reads mixed
+with segments never stop the input. The slice did not change.
+
+- **Slice**: SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 at `461e590`, built again from an empty build folder (run
+  clean-signoff3), every figure equal to `runs/signoff.csv`.
+- **Top**: laid out again from `461e590` (run top-a0-reset2, `runs/clean-signoff3.rst`). It is not yet signed off at
+  either revision. STATUS_TOP
+- **Function**: at `461e590` the top's bench passes 12 of 12 runs, coverage passes and the mutants reach 28 of 30
+  and 18 of 20 in control logic.
+
+The top's figures in the table below are those of the top before `461e590` (run clean-signoff2 at `8e97c87`,
+RTL of `40e7b58`) and no longer describe the delivered top.
 
 Open:
 - **Release backlog** (design review R37). One slice that releases many held words keeps `in_ready` low while
