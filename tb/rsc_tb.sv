@@ -282,7 +282,9 @@ module rsc_tb;
         // Taken after rst_n fell, so dropped with everything else in flight
         if (trace) $display("IN  dropped cycle %0d: %h", cycle, in_data);
         reset_records.push_back(in_data);
-        if (in_data[REC_TYPE_HI:REC_TYPE_LO] == RECORD_SEGMENT) dropped_handle[in_data[REC_HANDLE_HI:REC_HANDLE_LO]] = 1'b1;
+        if (in_data[REC_TYPE_HI:REC_TYPE_LO] == RECORD_SEGMENT) begin
+          dropped_handle[in_data[REC_HANDLE_HI:REC_HANDLE_LO]] = 1'b1;
+        end
       end else if (rst_n && judging) begin
         if (trace) $display("IN  %0d cycle %0d: %h", record_count, cycle, in_data);
         model.record(in_data, record_count, cycle, $realtime);
@@ -2268,6 +2270,11 @@ module rsc_tb;
     flush_all_flows();
     drain(3000, "before the reads among segments");
     set_policy(f, 1'b1, 255, 65535);
+
+    // Make a read response the last word out, as it is after a core reset, because whether the pattern stalls
+    // depends on which source the output served last
+    read_register(ADDR_ID);
+    drain(200, "identification read before the reads among segments");
     idle(40);
     if (!in_ready) error("test: in_ready low with the engine idle");
 
@@ -2466,8 +2473,9 @@ module rsc_tb;
     // Keep offering records until the ports must be low, as a parser that cannot see the reset would
     repeat (RESET_PORT_EDGES + 1) @(negedge clk);
     abort_send = 1'b1;
-    progress($sformatf("in_ready high on %0d and out_valid on %0d of the %0d edges after rst_n fell: %0d records dropped, %0d words judged",
-                       reset_ready_edges, reset_valid_edges, RESET_PORT_EDGES, reset_records.size(), reset_words));
+    progress($sformatf("in_ready high on %0d and out_valid on %0d of the %0d edges after rst_n fell", reset_ready_edges,
+                       reset_valid_edges, RESET_PORT_EDGES));
+    progress($sformatf("%0d records dropped and %0d words judged after rst_n fell", reset_records.size(), reset_words));
     repeat (hold_cycles - RESET_PORT_EDGES - 1) @(negedge clk);
     wait (!sender_busy);
     abort_send = 1'b0;
