@@ -653,10 +653,12 @@ and on the netlists.
      - slots and references exhausted, back-to-back arrivals
      -
    * - ``+test=config``
-     - registers, unmapped addresses, reserved records, reads inside traffic
+     - registers, unmapped addresses, reserved records, reads inside traffic, ``POLICY`` reads among segments at
+       one record per cycle with ``in_ready`` never low
      -
    * - ``+test=core_reset``
-     - core reset in mid-traffic and with the FIFO full, an access in the first cycle after it
+     - core reset in mid-traffic and with the FIFO full, an access in the first cycle after it, and ``rst_n`` alone
+       at five points of the cycle with both ports changing only on edges
      -
    * - ``+test=ref_reset``
      - reference reset with flows one tick short of their timeout

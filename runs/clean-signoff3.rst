@@ -74,9 +74,27 @@ Run top-a0-reset2 lays out the top at ``461e590``:
      - 03:00
      - 8 min
      - extracted: setup -1.8 ps (one endpoint), hold +0.3 ps, 18 slew misses
-   * - top-close
+   * - top-close, round 1
      - 03:08
-     -
-     - round 1 after setup repair: +12.8 ps slow, hold +0.3 ps before its hold repair
+     - 56 min
+     - 83 cells added, 2 resized (0.42% of 20,433); its route stopped at 241 violations (shorts and end-of-line
+       spacing along the north and south bands), and one repair pass rerouted the 114 nets that they name to 0;
+       extracted: setup +13.1 ps, hold +10.0 ps, no slew miss
+   * - top-close, round 2
+     - 04:04
+     - ROUND2_TIME
+     - ROUND2_FIGURES
 
 ``runs/top-a0-reset2-routed.png`` is the routed base top (the flow's ``final_all`` picture, scaled).
+
+Bench
+-----
+
+Sign-off's lock, design, bench, coverage and mutant checks on the top's RTL at ``461e590`` with the bench of
+``b966117``: 12 of 12 runs pass, coverage passes, and 28 of 30 mutants and 18 of 20 in control logic are caught.
+The survivors are 28 (``s2_ahead_half`` in the slice, dead logic), 29 and 90 (a timeout flush that overtakes its
+flow's next segment, within the specification's freedom) and 96 (the output stage's ``copy_handle``, which
+``make check-mutant-proofs`` proves harmless under its name top94), the cases of the record "Mutant survivors" under
+this draw's numbers. The bench of ``fbba5ca`` adds an identification read ahead of the read mix; on the RTL of
+``40e7b58`` it fails the ``core_reset`` run (``in_ready`` fell 0.471 ns after an edge) and the ``config`` run
+(``in_ready`` low 9 times in the ten blocks and 70 times in the random part), and on ``461e590`` every run passes.

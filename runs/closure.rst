@@ -53,7 +53,8 @@ Known weaknesses
 - A release backlog stops the input for a while (design review R37): one slice that releases 144 words at once
   keeps ``in_ready`` low for 124 of the next 300 cycles while records for it keep coming. Holding the backlog would
   need about 7 kbit per slice beyond the eight memories.
-- Four mutants survive sign-off's mutant check. Record "Mutant survivors" decides each with an own check: top 94 is
+- Four mutants survive sign-off's mutant check. At ``461e590`` the draw numbers the top's 29, 90 and 96 (94 below)
+  and 28 (``s2_ahead_half``). Record "Mutant survivors" decides each with an own check: top 94 is
   proved without effect on the output stage's outputs, slice 30 is killed by the root clock gate check of ``make
   check-root-gate`` (sign-off's bench may not bind the probe it needs, so sign-off still counts it as a survivor),
   and top 29 and 90 change the words at the ports in an order that the interface specification leaves free, so no

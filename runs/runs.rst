@@ -261,6 +261,39 @@ table.
      - 19,380 (top), 46,878 (slice)
      - not read
      - Clean sign-off 2
+   * - clean-signoff3
+     - both
+     - stage targets from an empty build folder on a new machine: slice to B0 views at ``d48646d``, slice sign-off at ``461e590``
+     - +6.1 (slice A0 sign-off)
+     - 0
+     - +8.1 (slice A0 sign-off)
+     - 0
+     - slice figures equal to the record; SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0
+     - 46,878 (slice)
+     - not read
+     - Clean sign-off 3
+   * - top-a0-reset1
+     - rsc_top
+     - closing round, stopped in its route (RTL of ``d48646d``, superseded)
+     - +11.1 (closing round, before its route)
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations at route
+     - 15,797 (synthesized)
+     - not read
+     - Clean sign-off 3
+   * - top-a0-reset2
+     - rsc_top
+     - closing rounds (RTL of ``461e590``)
+     - +13.1 (extracted, after round 1)
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations at route and after round 1's repair pass
+     - 15,824 (synthesized), 20,433 (round 1)
+     - not read
+     - Clean sign-off 3
    * - top-a0-rebuild1
      - rsc_top
      - final (base), closing round stopped in its route
@@ -402,6 +435,12 @@ Function runs on the RTL, by ``signoff run signoff/rsc_top.toml --only lock,desi
      - 1.0
      - 12 cycles
    * - top-function-6 (bench with the sequences for the survivors, commit cbda3ca)
+     - 16 of 16
+     - pass
+     - 28 of 30, 18 of 20 control
+     - 1.0
+     - 12 cycles
+   * - top-function-7 (registered reset ports and 9 response entries, RTL of 461e590, bench of b966117)
      - 16 of 16
      - pass
      - 28 of 30, 18 of 20 control

@@ -7,7 +7,7 @@ four hardened slices, and merges their words into one 128-bit stream to the DMA 
 the output FIFO and the reference tick. It is built in ASAP7 at 870 MHz (A0) and raised to 900 MHz (B0) by timing
 ECO on the frozen A0 databases.
 
-<img src="runs/top-a0-close7-routed.png" width="640" alt="Routed top, A0, with its four slices (run top-a0-close7)">
+<img src="runs/top-a0-reset2-routed.png" width="640" alt="Routed top before its closing rounds, with its four slices (run top-a0-reset2)">
 
 ## State
 
@@ -20,7 +20,8 @@ with segments never stop the input. The slice did not change.
 - **Slice**: SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 at `461e590`, built again from an empty build folder (run
   clean-signoff3), every figure equal to `runs/signoff.csv`.
 - **Top**: laid out again from `461e590` (run top-a0-reset2, `runs/clean-signoff3.rst`). It is not yet signed off at
-  either revision. STATUS_TOP
+  either revision. Its first A0 closing round ended at +13.1 ps setup and +10.0 ps hold, extracted, and the
+  second was routing when these figures were written.
 - **Function**: at `461e590` the top's bench passes 12 of 12 runs, coverage passes and the mutants reach 28 of 30
   and 18 of 20 in control logic.
 
@@ -34,8 +35,9 @@ Open:
   slice and is left for after release 1.0. It is the only row in `signoff/pending`.
 - **Release 1.0** has not been run. A trial of `signoff run --release` on the A0 slice (`runs/release-trial.rst`)
   passed every check but the record of timed endpoints, which commit `c9965e8` renewed.
-- **Hand-off views** were built by `make handoff` on the build of clean-signoff1 only, not yet on that of
-  clean-signoff2.
+- **Top sign-off at `461e590`**: `signoff run` of rsc_top at A0 and B0, the top's B0 round, flat timing and the
+  project's checks of both revisions have not run on the new top.
+- **Hand-off views** were built by `make handoff` on the build of clean-signoff1 only, whose top is superseded.
 
 Known weaknesses are listed in `runs/closure.rst`, with the account of how the levels were closed. The integration
 notes (`doc/integration.rst`) give what the chip needs.
@@ -83,7 +85,8 @@ example under `/var/cache`) before a long run.
 | `make rounds` | the endpoint lists of each B0 round (`runs/b0-rounds/`) |
 | `make check-mutant-proofs`, `check-root-gate`, `check-mutant-races` | the checks of the surviving mutants (`runs/mutants-survivors.rst`) |
 
-CI passed in 954 s in a fresh clone of `8e97c87` with an empty HOME, beside the sign-off of run clean-signoff2.
+CI passed in 954 s in a fresh clone of `8e97c87` with an empty HOME. At `461e590` its top steps were run one by one
+(lock, design, bench, coverage and mutants; the early check of the synthesized top), not `.ci/run` as a whole.
 `make -j2 signoff` takes about 6 h 20 min on 15 cores with 8 threads a stage, and up to two large jobs at once
 (a detailed route takes about 17 GB, a top's `signoff run` about 12 GB): start no third one beside it.
 
