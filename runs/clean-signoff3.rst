@@ -33,7 +33,8 @@ them. They ran at commit ``d48646d`` and repeated run clean-signoff2 figure for 
      - 00:20
      - 59 min
 
-Sign-off of the slice at ``461e590`` (bench of ``b966117``), with ``--record``::
+Sign-off of the slice at ``461e590`` with ``--record``, with the bench of ``b966117`` and again with that of
+``fbba5ca``, each time::
 
    SIGNOFF PASS rsc_slice-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rsc_slice-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -82,10 +83,13 @@ Run top-a0-reset2 lays out the top at ``461e590``:
        extracted: setup +13.1 ps, hold +10.0 ps, no slew miss
    * - top-close, round 2
      - 04:04
-     - ROUND2_TIME
-     - ROUND2_FIGURES
+     - 34 min
+     - 4 cells added, 23 resized, 1 moved (0.14% of 20,510); setup repaired to +40.6 ps on its estimate, hold
+       +10.0 ps; its route ended at 0 violations without a repair pass
 
-``runs/top-a0-reset2-routed.png`` is the routed base top (the flow's ``final_all`` picture, scaled).
+``make stage-top-close`` passed at 04:38 UTC, 89 minutes for both rounds. ``runs/top-a0-reset2-routed.png`` is the
+closed A0 top (the flow's ``final_all`` picture of flow variant a0, scaled). Its sign-off, the B0 round, flat
+timing and the checks of both revisions have not run; the session ended before them.
 
 Bench
 -----

@@ -60,6 +60,15 @@ Known weaknesses
   and top 29 and 90 change the words at the ports in an order that the interface specification leaves free, so no
   check written from it can kill them. The proof of 94 assumes that the output stage is never pushed while full,
   which the stage's assertions check in every bench run but which is not proved.
+- The bench's core reset check takes the third edge after ``rst_n`` falls as exact, as zero-delay simulation gives it,
+  so it does not accept the fourth edge that Interface, section Resets, allows where ``rst_n`` falls within the setup
+  and hold window. Its checks that records taken after ``rst_n`` fell leave no word never act on the RTL before
+  ``d48646d``, which refused every record at once, and were seen to fail only on an ingress altered by hand to keep
+  its records through a reset, outside the repository. Whether the block pattern of the read-mix case stalls the
+  unmended steering depends on which source the output merge served last, so the case starts after an
+  identification read.
+- At power-up the core's flops run for up to three edges with ``rst_n`` low before the reset reaches them, so
+  ``in_ready`` and ``out_valid`` are undefined until then, as Interface, section Resets, states.
 - ``s2_ahead_half`` in the slice is dead logic: the surviving mutant on it was shown by a SAT check of
   ``rsc_slice_insert`` to change no output, because a late and a beyond-window arrival are flushed alike. It is one
   flop and a compare per slice, left in the frozen A0 netlist.

@@ -285,13 +285,13 @@ table.
      - Clean sign-off 3
    * - top-a0-reset2
      - rsc_top
-     - closing rounds (RTL of ``461e590``)
+     - both A0 closing rounds, final (RTL of ``461e590``); not signed off
      - +13.1 (extracted, after round 1)
      - 0
      - +10.0
      - 0
-     - 0 router violations at route and after round 1's repair pass
-     - 15,824 (synthesized), 20,433 (round 1)
+     - 0 router violations at route, after round 1's repair pass and in round 2
+     - 15,824 (synthesized), 20,510 (round 2)
      - not read
      - Clean sign-off 3
    * - top-a0-rebuild1
