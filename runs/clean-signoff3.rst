@@ -88,8 +88,14 @@ Run top-a0-reset2 lays out the top at ``461e590``:
        +10.0 ps; its route ended at 0 violations without a repair pass
 
 ``make stage-top-close`` passed at 04:38 UTC, 89 minutes for both rounds. ``runs/top-a0-reset2-routed.png`` is the
-closed A0 top (the flow's ``final_all`` picture of flow variant a0, scaled). Its sign-off, the B0 round, flat
-timing and the checks of both revisions have not run; the session ended before them.
+closed A0 top (the flow's ``final_all`` picture of flow variant a0, scaled). A first read of its sign-off timing,
+``signoff run signoff/rsc_top.toml -D variant=a0 --only slack`` in a folder of its own, passed::
+
+   figures: period_ns=1.149 setup_slack_ns=0.03205 hold_slack_ns=0.006609
+   SIGNOFF PARTIAL rsc_top-a0 (not signed off): 1 passed
+
+The full sign-off, the B0 round, flat timing and the checks of both revisions have not run; the session ended
+before them.
 
 Bench
 -----

@@ -21,7 +21,8 @@ with segments never stop the input. The slice did not change.
   clean-signoff3), every figure equal to `runs/signoff.csv`.
 - **Top**: laid out again from `461e590` (run top-a0-reset2, `runs/clean-signoff3.rst`). It is not yet signed off at
   either revision. Both A0 closing rounds passed (`make stage-top-close`): the first ended at +13.1 ps setup and
-  +10.0 ps hold extracted, the second at +40.6 ps setup on its estimate, each routed to 0 violations.
+  +10.0 ps hold extracted, the second at +40.6 ps setup on its estimate, each routed to 0 violations. Sign-off's slack check alone
+  (`--only slack`) reads +32.1 ps setup and +6.6 ps hold on the closed A0 top.
 - **Function**: at `461e590` the top's bench passes 12 of 12 runs, coverage passes and the mutants reach 28 of 30
   and 18 of 20 in control logic.
 
