@@ -26,6 +26,10 @@
 # the power rails, and the rounds of runs top-a0-rebuild1 and top-a0-rebuild2 did not converge. Without the rule the
 # first round's route still stopped at 23 violations, 16 of them shorts, and rerouting the 23 nets that they name in a
 # new session ended clean (ECO_ROUTE_REPAIRS and eco/route_repair.tcl, runs top-a0-close5 and top-a0-close5-repeat).
+# The first round also moves the clock tree's leaf buffers that lie more than 30 um from their registers to those
+# registers (eco/clock_leaves.tcl): the leaf of 15 registers in the channel between slices 1 and 2 sat 47 um below
+# them and sign-off read 69.4 ps of clock slew at the typical corner, over the 60 ps limit (run top-a0-reset2). The
+# second round's own script replaces it (ECO_PRE_REPAIR_TCL) and finds those leaves moved.
 TOP_A0_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/a0
 TOP_CLOSE_ORFS = $(TOP_ORFS) \
   FLOW_VARIANT=a0 \
@@ -34,7 +38,8 @@ TOP_CLOSE_ORFS = $(TOP_ORFS) \
   ECO_SDC=$(CURDIR)/constraints/rsc_top.sdc \
   ECO_PERIOD_PS=1149 ECO_TOUCH_LIMIT_PCT=8 ECO_SLVT_LIMIT_PCT=20 \
   ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10 ECO_DISPLACEMENT_UM=5 ECO_SLEW_MARGIN_PCT=15 ECO_SPLIT_MIN_LOADS=4 \
-  ECO_CLOCK_WINDOW="slow 136 216" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1 ECO_CLEAR_NDR=1
+  ECO_CLOCK_WINDOW="slow 136 216" ECO_ESTIMATE=placement ECO_SKIP_BUFFERING=1 ECO_CLEAR_NDR=1 \
+  ECO_PRE_REPAIR_TCL=$(CURDIR)/eco/clock_leaves.tcl ECO_CLOCK_LEAF_UM=30
 
 top-close: top-check-views ## Top: two closing rounds at 1149 ps on the final database, each with fill, extraction and GDS
 	rm -rf $(TOP_A0_RESULTS)
