@@ -17,15 +17,14 @@ power grid and clock tree are the same in both, so one footprint serves either r
    =====================  ========  ==========  ==========  =============================================
    ``rsc_slice``          A0        +6.1 ps     +8.1 ps     SIGNOFF PASS rsc_slice-a0, run clean-signoff3
    ``rsc_slice``          B0        +33.9 ps    +10.0 ps    SIGNOFF PASS rsc_slice-b0, run clean-signoff3
-   ``rsc_top``            A0        open        open        run top-a0-reset2, not yet signed off
-   ``rsc_top``            B0        open        open        not yet built
+   ``rsc_top``            A0        +31.5 ps    +6.7 ps     SIGNOFF PASS rsc_top-a0, run top-a0-reset3
+   ``rsc_top``            B0        +42.0 ps    +6.9 ps     SIGNOFF PASS rsc_top-b0, run top-a0-reset3
    =====================  ========  ==========  ==========  =============================================
 
-The top was laid out again for the registered ``in_ready`` and ``out_valid`` of Interface, section Resets, and its
-sign-off, its B0 round, flat timing and the checks of both revisions are still to run. The top that run
-clean-signoff2 signed off at both revisions, with flat timing and every check, had the earlier reset ports and is
-not delivered. Figures of the top below that name an earlier run (clean-signoff1, clean-signoff2 or a top-a0 or
-top-b0 run before top-a0-reset2) were read on that top, and stand until the new top's runs replace them. The
+Each level is signed off at both revisions, but flat timing of the engine fails at both: the clock skew at the fast
+corner is 117.9 ps against the 100 ps limit (see Clocks). Figures of the top below that name a run before
+top-a0-reset3 (clean-signoff1, clean-signoff2 or an earlier top-a0 or top-b0 run) were read on the top with the
+earlier reset ports, which is not delivered, and stand where the new top's runs did not measure them again. The
 release backlog of design review R37 is open (see Back-pressure).
 
 Outline and pins
@@ -68,7 +67,7 @@ Layers
 
 The engine routes signals on M1 to M7, with only M7 over the slices, whose own signals stay on M6 and below. M8 and M9
 carry the engine's power grid and no signal wire, which the top's floorplan check confirms on the A0 and B0 final
-databases of run clean-signoff1. The B0 round keeps each shape of the A0 grid (frozen check in the run record "B0
+databases of run top-a0-reset3. The B0 round keeps each shape of the A0 grid (frozen check in the run record "B0
 rounds"). The abstract obstructs M1 to M9 over the whole outline, so route none of your signals and run none of
 your grid across the engine. On M8 and M9 you connect only the supply, at the bump sites of section Power.
 
@@ -110,9 +109,9 @@ budget.
    * - ``rsc_top``
      - 1.4%
      - the bump points
-     - 1.065% (7.458 mV, VSS), VDD 0.948%
-     - 1.09% (7.61 mV, VSS)
-     - A0 sign-off of run top-a0-close7, B0 sign-off of run clean-signoff1
+     - 1.065% (7.46 mV, VSS), VDD 0.948%
+     - 1.087% (7.61 mV, VSS), VDD 0.968%
+     - sign-offs of run top-a0-reset3
    * - ``rsc_slice``
      - 0.6%
      - the slice's M6 straps
@@ -122,37 +121,41 @@ budget.
 
 The worst path through both levels therefore drops at most 1.49% at A0 and 1.52% at B0. The analysis takes the kit's
 nominal 0.7 V as the supply and each slice at the power of its own workload run (41.0 mW at A0). Against the slow
-corner's 0.63 V, the A0 drops of the top and the slice are 1.18% and 0.47%. The engine draws 190.94 mW at A0 and
-194.92 mW at B0 on the sustained workload (power groups of the rsc_top-a0 and rsc_top-b0 sign-offs above).
+corner's 0.63 V, the A0 drops of the top and the slice are 1.18% and 0.47%. The engine draws 190.96 mW at A0 and
+194.94 mW at B0 on the sustained workload (power groups of the rsc_top-a0 and rsc_top-b0 sign-offs above).
 
 Clocks
 ------
 
-Flat timing of both levels measures the clock from the engine's ``clk`` pin to each of its 29,880 registers on
+Flat timing of both levels measures the clock from the engine's ``clk`` pin to each of its 30,173 registers on
 ``clk``, memories included, at the slow and the fast corner. ``make top-flat-timing`` gave these figures on the
-sign-off folders of run clean-signoff1, which repeat runs top-a0-close7 and slice-a0-rebuild2 (A0) and top-b0-run3
-and slice-b0-rebuild2 (B0).
+sign-off folders of run top-a0-reset3 (top) and run clean-signoff3 (slice).
 
 .. table:: ``clk`` insertion and skew, flat
 
    ===================================  ========  ========  ========  ========  ======
    Figure (ps)                          A0 slow   A0 fast   B0 slow   B0 fast   Limit
    ===================================  ========  ========  ========  ========  ======
-   latest register (insertion delay)    532.5     368.1     532.6     368.2     595
-   earliest register                    447.9     271.8     448.3     271.8
-   skew                                 84.6      96.3      84.3      96.4      100
+   latest register (insertion delay)    538.0     382.6     538.7     382.6     595
+   earliest register                    450.1     264.7     450.2     264.7
+   skew                                 87.9      117.9     88.5      117.9     100
    ===================================  ========  ========  ========  ========  ======
+
+The fast corner's skew is over the limit at both revisions, and this is open. Its earliest pins are the write and
+read clocks of FIFO memory 0 (``u_fifo0.u_mem``, 264.7 and 281.2 ps), which their clock gates drive with no tree of
+their own, about 25 ps ahead of the earliest top register (289.3 ps); its latest are slice 0's registers behind
+the slice pin that the longest trunk wire reaches. Without the two memory pins the skew would be about 94 ps.
 
 The port budgets are taken against the mean clock arrival of the engine's registers. Balance the clock of the
 parser's and the DMA writer's interface registers to the engine's insertion delay, so that they are clocked with
 that mean, because any difference comes out of the port budgets. The engine's timing view is written with its tree
 propagated from the ``clk`` pin, so add no latency of your own for the engine's registers.
 
-The insertion delay splits between the levels as Plan, section Clock tree, gives it. From ``clk`` to the four slice
-clock pins the top takes 311.3 to 316.2 ps slow (204.1 to 218.2 ps fast) against a budget of 290 ps. From a slice
-pin to its latest register the slice takes 212.8 to 218.3 ps slow (149.9 to 151.8 ps fast) against 270 ps. The top's
-share is over its budget, but the slices' margin keeps the total 62.5 ps under the limit. B0 reads within 0.1 ps of
-these figures, because its rounds left the tree as it was.
+The insertion delay splits between the levels as Plan, section Clock tree, gives it. At A0, from ``clk`` to the four
+slice clock pins the top takes 316.0 to 318.7 ps slow (206.2 to 232.3 ps fast) against a budget of 290 ps. From a
+slice pin to its latest register the slice takes 213.6 to 218.3 ps slow (150.2 to 151.8 ps fast) against 270 ps. The
+top's share is over its budget, but the slices' margin keeps the total 57.0 ps under the limit. B0 reads within
+1 ps of these figures, because its rounds left the tree as it was.
 
 ``ref_clk`` comes from the chip timer at 100 MHz and is asynchronous to ``clk``. The reference domain divides it by
 100 into one timeout tick every 1 us, and policy timeouts are counted in these ticks. The tick enters ``clk`` through
@@ -206,9 +209,9 @@ within its 49.95%, since it reaches the skid select without a register.
      - asynchronous, with one ``ref_clk`` period from the pin to its synchronizer
 
 In shift, ``constraints/shift_scan_enable.sdc`` frees ``scan_en``, so that its fall before a capture edge and its
-rise after it are timed at each scan flop and clock gate. Flat timing at A0 on the sign-off folders of run
-clean-signoff1 reaches 29,988 SE pins from it, with +3,643.5 ps of setup and +65.2 ps of hold. B0 shift timing gives
-+3,643.5 ps of setup and +10.0 ps of hold over all its paths, with ``scan_en`` not reported on its own.
+rise after it are timed at each scan flop and clock gate. Flat timing on the sign-off folders of run
+top-a0-reset3 reaches 30,286 SE pins from it, with +4,108.4 ps of setup and +7.9 ps of hold at A0 and +4,108.5 ps and
++8.0 ps at B0.
 
 Reset
 -----
@@ -227,7 +230,7 @@ To bring an engine up:
 #. Release both, in either order.
 #. Wait for ``in_ready``. It rises after the fifth ``clk`` edge that follows the release of ``rst_n``, so the first
    record can be taken on the sixth. The specification allows 8 cycles. The bench measured 5 after each core reset
-   of its ``core_reset`` run (rsc_top-a0 sign-off on the build of run clean-signoff1).
+   of its ``core_reset`` run (rsc_top-a0 sign-off of run top-a0-reset3).
 #. Write the policy of each flow that is to be coalesced. A flow whose policy row is unwritten passes uncoalesced.
 
 The first tick comes 100 ``ref_clk`` cycles after ``ref_rst_n`` is released. Each reset may also be asserted alone
@@ -288,23 +291,22 @@ Scan
 ----
 
 The engine has 36 scan chains. The kit's scan flops have only an inverted output, so each stage inverts, and a chain
-of even length is non-inverting end to end. The lengths come from ``make check-scan-slice`` and ``make
-check-scan-top`` on the routed databases (runs slice-a0-route4 and top-a0-close7), and the checks of run
-clean-signoff1 gave them again with the polarities below.
+of even length is non-inverting end to end. The lengths and polarities come from ``make check-scan-slice`` and
+``make check-scan-top`` on the routed databases (checks of run top-a0-reset3).
 
 .. table:: Chains
 
    ========================  ==================  ===========  ===================  ===========================
    Chains                    Level               Clock        Flops per chain      End to end
    ========================  ==================  ===========  ===================  ===========================
-   0, 1, 2                   top, core domain    ``clk``      1,562, 1,563, 1,563  0 non-inverting, 1 and 2
+   0, 1, 2                   top, core domain    ``clk``      1,660, 1,660, 1,661  0 and 1 non-inverting, 2
                                                                                    inverting
    3                         top, reference      ``ref_clk``  8                    non-inverting
                              domain
    4 + 8 *k* to 11 + 8 *k*   ``u_slice``\ *k*    ``clk``      785                  inverting
    ========================  ==================  ===========  ===================  ===========================
 
-That is 29,816 flops on chains, and a load of the longest chain takes 1,563 shift cycles. Chain 3 holds the reference
+That is 30,109 flops on chains, and a load of the longest chain takes 1,661 shift cycles. Chain 3 holds the reference
 domain alone, so no chain crosses a clock domain and none needs a lockup latch.
 
 To shift:
@@ -313,12 +315,12 @@ To shift:
 #. Raise ``scan_en``. It also opens every clock gate, so that shift reaches every flop.
 #. Pulse ``clk`` and ``ref_clk`` at 100 MHz. Because each chain lies in one domain, the two clocks may pulse
    together, as the shift simulation drives them from one source, or in either order.
-#. Drive ``scan_in`` and sample ``scan_out`` within the 40% budgets above. A load takes 1,563 pulses, and the
+#. Drive ``scan_in`` and sample ``scan_out`` within the 40% budgets above. A load takes 1,661 pulses, and the
    shorter chains take the last bits of it, so pad their data at the front.
 #. Lower ``scan_en`` before a capture edge. In a capture cycle, pulse one domain at a time, because the crossing from
    ``ref_clk`` into ``clk`` is timed without a hold check.
 
-Only shift has been simulated (the scan check of run clean-signoff1), and no capture pattern has been run. Hold
+Only shift has been simulated (the scan check of run top-a0-reset3), and no capture pattern has been run. Hold
 ``scan_en`` low in functional mode, because it opens every clock gate and switches each flop to its scan input.
 
 Hand-off views
@@ -395,9 +397,9 @@ What is an estimate
   each way at every corner, so timing through them is an estimate.
 * The kit ships no layout for the memories. They stream as empty cells, and DRC and LVS take them as black boxes at
   their LEF pins. The kit has no LVS deck either, so LVS traces the metal and vias to the cells' pins and extracts no
-  device. The top's DRC deck ran on 313 of the die's 1,564 windows (rsc_top-a0 sign-off, run top-a0-close7).
-* The idle power, 3.2% of the sustained workload (standard cells 2.1630 of 67.3656 mW, checks of run clean-signoff1),
-  counts the standard cells alone. The memories' own idle power is not in it, and the loads of their pins come from
+  device. The top's DRC deck ran on 313 of the die's 1,564 windows (rsc_top-a0 sign-off, run top-a0-reset3).
+* The idle power, 3.2% of the sustained workload (standard cells 2.1714 of 67.3657 mW at A0, checks of run
+  top-a0-reset3), counts the standard cells alone. The memories' own idle power is not in it, and the loads of their pins come from
   the typical-only models. Each power figure that includes the memories, and the IR drop with its 2 mW a memory, is
   an estimate.
 * The kit's extraction rules hold one RC model. The flow and the sign-off extract every corner with it, so the slow,

@@ -33,14 +33,15 @@ configuration, the output merge, the reference clock domain and the four slice i
    * - ``rsc_top``
      - one per engine
      - ingress, policy table, steering, register access, output merge and FIFO, reference tick
-     - 12,500
+     - 16,000
      - 4
 
 The requirements estimated 22,000 cells for a slice and 10,000 for the top. The first synthesis of the full slice
 gave 46,058 cells (run record "Slice A0 trial"), mainly in the output record queue, the S3 insert logic, the 128
 timeout countdowns and the input queue, and the top's RTL maps to about 12,300 cells without the slices, most of
 the excess in the six-word merge queues. The planned sizes above are corrected to those figures. Nothing was added
-or removed to move them.
+or removed to move them. The top's sign-off later counted 14,979 synthesized cells, and 15,816 once its response
+path held nine entries (rsc_top-a0 sign-off, run top-a0-reset3), so its planned size is corrected again, to 16,000.
 
 Slice *k* owns the flows with ``flow[1:0]`` = *k*, 128 of them. The sign-off configurations are ``rsc_slice`` and
 ``rsc_top``, each with the variants ``a0`` and ``b0``.
@@ -358,7 +359,7 @@ Top
 The top is a 3:1 rectangle, 670.8 x 223.8 um, with the four slices in a row between a north band and a south band.
 The sizes follow from the slice's abstract (151.2 x 109.89 um), as the top's floorplan script computes them. The
 figures are those that ``scripts/check_floorplan_top.tcl`` reads back from the placed and final databases of run
-clean-signoff1.
+top-a0-reset3, the same as on every earlier top, since the floorplan did not change.
 
 .. list-table::
    :header-rows: 1
@@ -413,33 +414,36 @@ every corner.
      - Measured, fast
    * - ``clk`` port to the slice clock pins, trunk and branches
      - 290 ps
-     - 311.3 to 316.2 ps
-     - 204.1 to 218.2 ps
+     - 316.0 to 318.7 ps
+     - 206.2 to 232.3 ps
    * - slice clock pin to its latest flop or memory, root clock gate included
      - 270 ps
-     - 212.8 to 218.3 ps
-     - 149.9 to 151.8 ps
+     - 213.6 to 218.3 ps
+     - 150.2 to 151.8 ps
    * - reserve
      - 35 ps
-     - 62.5 ps left
-     - 226.9 ps left
+     - 57.0 ps left
+     - 212.4 ps left
    * - insertion delay, flat
      - 595 ps
-     - 532.5 ps
-     - 368.1 ps
+     - 538.0 ps
+     - 382.6 ps
    * - skew, flat
      - 100 ps
-     - 84.6 ps
-     - 96.3 ps
+     - 87.9 ps
+     - 117.9 ps, over the limit
 
-The measured columns are the A0 flat timing of run clean-signoff1 (``scripts/flat_timing.tcl`` on the sign-off
-folders of both levels). B0 reads the same within 0.1 ps (532.6 ps and 84.3 ps slow, 368.2 ps and 96.4 ps fast),
-because its rounds leave the clock tree as it is. The top's share is 21 to 26 ps over its budget. The trunk runs
-about 250 um from the die centre to the outer slices on long wires, and the closing round places the four slice
-pins within 5 ps of each other and centres the band roots on the slices' windows, instead of making each pin as
-early as it can be. The slices stay 52 to 57 ps under their own budget, so the flat insertion keeps 62.5 ps of
-margin at the slow corner. Skew is the tighter limit: the fast corner keeps only 3.7 ps (A0) and 3.6 ps (B0),
-because the slices' own sinks spread over about 80 ps and the band buffers speed up more than the trunk wires.
+The measured columns are the A0 flat timing of run top-a0-reset3 with the slice of run clean-signoff3
+(``scripts/flat_timing.tcl`` on the sign-off folders of both levels). B0 reads the same within 1 ps (538.7 ps and
+88.5 ps slow, 382.6 ps and 117.9 ps fast), because its rounds leave the clock tree as it is. The top's share is 26 to
+29 ps over its budget. The trunk runs about 250 um from the die centre to the outer slices on long wires, and the
+closing round places the four slice pins within 3 ps of each other at the slow corner and centres the band roots on
+the slices' windows, instead of making each pin as early as it can be. The slices stay 52 to 56 ps under their own
+budget, so the flat insertion keeps 57.0 ps of margin at the slow corner. Skew is the tighter limit, and at the fast
+corner it is over: the slice pins spread over 26 ps there (slice 0's branch is the longest wire, and wires keep
+their delay while buffers speed up), the slices' own sinks over about 80 ps, and the clock pins of FIFO memory 0,
+which their clock gates drive with no tree below, come about 25 ps ahead of every top register. This is open; the
+closing round's fast-corner step moves whole band roots and cannot delay one gate's output.
 
 The top tree starts with a trunk buffer placed by script at the die centre, which falls in the channel between
 ``u_slice1`` and ``u_slice2``. A branch buffer sits 2 um north of each slice's clock pin, and one branch feeds
@@ -495,8 +499,8 @@ Chain lengths come from the stitching step, and runs/ records them.
 ``scan_en`` is timed in the shift sign-off mode as an input with the shift budget (40% of the 10 ns period outside
 at the top, 60% at a slice): its fall must reach every SE pin before the capture edge, and its rise must come after
 that edge's hold. The block constraints hold it at 1 in shift, and ``constraints/shift_scan_enable.sdc`` frees it
-for sign-off. Flat timing reports these paths on their own. At A0 (run clean-signoff1's sign-off folders) it reaches
-29,988 SE pins, flops and clock gates together, with +3,643.5 ps of setup and +65.2 ps of hold. The functional mode
+for sign-off. Flat timing reports these paths on their own. At A0 (run top-a0-reset3's sign-off folders) it reaches
+30,286 SE pins, flops and clock gates together, with +4,108.4 ps of setup and +7.9 ps of hold. The functional mode
 holds it at 0.
 
 Power

@@ -7,8 +7,9 @@ on the database that the round started from, their slack after the round, and th
 The lists themselves are in ``runs/b0-rounds/``: one CSV of endpoints and one summary of cells and worst endpoints
 per round.
 
-The figures come from the databases of run clean-signoff1 (commit ``2994794``), read with the scripts of this
-record on the tree of commit ``f07e1e9``::
+The slice's figures come from the databases of run clean-signoff1 (commit ``2994794``), read with the scripts of
+this record on the tree of commit ``f07e1e9``; the top's from the databases of run top-a0-reset3 (A0 top closed at
+commit ``ed79c01``, B0 round on it), read with ``make rounds-top`` at that commit::
 
    make rounds-slice1 THREADS=4 ROUNDS_WORK=build/dev/rounds
    make rounds-slice2 THREADS=4 ROUNDS_WORK=build/dev/rounds
@@ -112,15 +113,15 @@ Results
      - 81
      - 600 of 46,878: 1.28% (519 instances, 1.11%)
    * - Top round
-     - 16, 0
-     - -10.1, +42.9
+     - 4, 0
+     - -6.5, +41.5
      - +10.0, +10.0
-     - 139, 0 (40 ps)
-     - 11
-     - 26
-     - 1
-     - 5
-     - 43 of 19,380: 0.22% (38 instances, 0.20%)
+     - 66, 0 (40 ps)
+     - 7
+     - 29
+     - 0
+     - 3
+     - 39 of 20,516: 0.19% (36 instances, 0.18%)
 
 No hold endpoint fails at the fast corner before or after any round, so every hold list is empty. No round removed
 a cell or added anything but buffers (``BUFx2_ASAP7_75t_R`` in every case, hold buffers of the repair).
@@ -276,11 +277,11 @@ Top round
 ---------
 
 The top's round starts from the closed A0 top (``build/rsc_top/results/asap7/rsc_top/a0``) with the B0 slice's views,
-and works to a 40 ps setup margin, since flat timing reads the port paths worse than the top alone. At 1111 ps, 16
-endpoints fail (TNS -82.6 ps in the round's own report): 15 of ``u_steer.written``, the per-row written bits of the
-policy table, and the enable of the clock gate ``_24450_`` (``ICGx1_ASAP7_75t_L``). After the round every one of them
-passes with 73.6 to 109.4 ps, and no endpoint is left under 40 ps of the 139 that were. The 26 Vt swaps all go from
-RVT to LVT, since the top uses no SLVT.
+and works to a 40 ps setup margin, since flat timing reads the port paths worse than the top alone. At 1111 ps, 4
+endpoints fail (TNS -9.2 ps in the round's own report): ``u_steer.stage_written``, two write-data pins of the FIFO
+memory ``u_fifo0.u_mem`` and the enable of the clock gate ``_25919_`` (``ICGx1_ASAP7_75t_L``). After the round every
+one of them passes with 60.3 to 73.3 ps, and no endpoint is left under 40 ps of the 66 that were. The 29 Vt swaps
+all go from RVT to LVT, since the top uses no SLVT.
 
 .. list-table::
    :header-rows: 1
@@ -289,59 +290,39 @@ RVT to LVT, since the top uses no SLVT.
      - Slack (ps)
      - After the round
      - Slack (ps)
-   * - ``u_steer.written[124]$_SDFFCE_PN0P_/D``
-     - -10.1
-     - ``u_fifo1.u_read_gate.u_icg/ENA``
-     - +42.9
-   * - ``u_steer.written[460]$_SDFFCE_PN0P_/D``
-     - -8.5
-     - ``scan_out[35]``
-     - +43.5
-   * - ``u_steer.written[484]$_SDFFCE_PN0P_/D``
-     - -8.5
-     - ``scan_out[31]``
-     - +44.0
-   * - ``u_steer.written[508]$_SDFFCE_PN0P_/D``
-     - -8.2
+   * - ``u_steer.stage_written$_DFFE_PP_/D``
+     - -6.5
+     - ``u_out_fifo.read_addr[6]$_SDFF_PN0_/D``
+     - +41.5
+   * - ``u_fifo0.u_mem/wdata_in[62]``
+     - -1.0
+     - ``u_fifo0.u_mem/wdata_in[55]``
+     - +42.0
+   * - ``_25919_/ENA``
+     - -0.9
      - ``u_fifo0.u_mem/wdata_in[60]``
+     - +43.1
+   * - ``u_fifo0.u_mem/wdata_in[57]``
+     - -0.7
+     - ``u_fifo0.u_mem/wdata_in[45]``
      - +44.8
-   * - ``u_steer.written[500]$_SDFFCE_PN0P_/D``
-     - -7.1
-     - ``scan_out[33]``
-     - +45.2
-   * - ``_24450_/ENA``
-     - -6.1
-     - ``scan_out[34]``
+   * - ``_25916_/ENA``
+     - +0.4
+     - ``u_fifo0.u_read_gate.u_icg/ENA``
      - +45.9
-   * - ``u_steer.written[244]$_SDFFCE_PN0P_/D``
-     - -5.8
-     - ``u_fifo0.u_mem/wdata_in[26]``
-     - +49.3
-   * - ``u_steer.written[252]$_SDFFCE_PN0P_/D``
-     - -4.7
-     - ``u_fifo0.u_mem/wdata_in[15]``
-     - +49.9
-   * - ``u_steer.written[404]$_SDFFCE_PN0P_/D``
-     - -4.3
-     - ``u_fifo1.u_mem/wdata_in[53]``
-     - +53.7
-   * - ``u_steer.written[116]$_SDFFCE_PN0P_/D``
-     - -4.0
-     - ``u_fifo0.u_mem/wdata_in[62]``
-     - +54.2
 
-The list is ``runs/b0-rounds/top-round-endpoints.csv``, made by ``make rounds-top``. Its slacks equal the round's
-own report (``eco_final_func_fixed.txt``). The worst setup slack after the round, +42.9 ps, is the round's own
-figure; the top's B0 sign-off reads +42.2 ps.
+The list is ``runs/b0-rounds/top-round-endpoints.csv``, made by ``make rounds-top``; the full ten of each side are
+in ``runs/b0-rounds/top-round-summary.txt``. The worst setup slack after the round, +41.5 ps, is read with this
+record's setup; the round's own report reads +41.6 ps, and the top's B0 sign-off figure is in the README.
 
 Frozen figures, top
 -------------------
 
-``make check-frozen-top CHECK_REVISION=b0`` on the same databases::
+The frozen check of ``make checks-b0`` on the same databases (run top-a0-reset3)::
 
    frozen_check: rsc_top round 1, a0/6_final.odb to b0/6_final.odb
    ok   macros: 8 (2 fakeram7_256x32, 2 fakeregfile_128x64, 4 rsc_slice) in the same place and orientation
-   ok   cells: 30588 of 30588 in both, 1 added, 0 gone, 5 moved, largest step 0.540 um (_18020_, 0.216 um in x and 0.540 um in y), within the round's bound of 5 um
+   ok   cells: 31724 of 31724 in both, 0 added, 0 gone, 3 moved, largest step 0.540 um (_19293_, 0.216 um in x and 0.540 um in y), within the round's bound of 5 um
    frozen_check: PASS rsc_top, macros and grid unchanged, every cell within 5 um in 1 round
 
 The grid keeps every shape on its 17 layers. The top's B0 sign-off configuration also holds M8, M9 and the cuts V7
@@ -355,7 +336,8 @@ What was not checked
   setup and 11.4 ps of hold on the frozen and final databases of both levels; this script does not read it.
 - The typical corner is not timed. Setup is read at the slow corner and hold at the fast corner only.
 - The slacks are OpenSTA's on the flow's extraction. Sign-off times the final databases with its own setup and reads
-  the top 0.7 ps worse than the round's report.
+  the top's B0 setup at +42.0 ps, 0.4 ps better than the round's report (+41.6 ps) and 0.5 ps better than this
+  record (+41.5 ps).
 - The A0 top was not timed at 1111 ps with the A0 slice's views, so how much of the top's B0 closure came from the
   slice's rounds rather than its own is not recorded.
 - The margin counts compare each round against its own setup margin (25 ps, 40 ps and 40 ps). They are not a

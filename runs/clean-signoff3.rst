@@ -94,8 +94,100 @@ closed A0 top (the flow's ``final_all`` picture of flow variant a0, scaled). A f
    figures: period_ns=1.149 setup_slack_ns=0.03205 hold_slack_ns=0.006609
    SIGNOFF PARTIAL rsc_top-a0 (not signed off): 1 passed
 
-The full sign-off, the B0 round, flat timing and the checks of both revisions have not run; the session ended
-before them.
+Sign-off of top-a0-reset2
+-------------------------
+
+A later session ran the rest from the same build folder at ``68b6315``, three stages at a time with 4 threads for
+each sign-off and 8 for the B0 round. ``make stage-top-b0`` passed in 28 minutes: starting at -5.9 ps at 1111 ps,
+the round resized 34 cells and moved 3 (0.18% of 20,513), reached +40.6 ps setup and +10.0 ps hold on its estimate,
+and its route ended at 0 violations. ``make stage-checks-a0`` passed in 71 minutes (reset, floorplan, scan, Vt mix,
+clock gating and idle power; the figures are those of the final run below unless it changed them). The full
+sign-off of A0 did not pass::
+
+   SIGNOFF FAIL rsc_top-a0 (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  clocks       14 of 16 items passed, 923 s
+           fail slew/func/TT: 69.378 ps (at most 60), slice_reset_n$_DFF_P_/CLK; 15 of 4993 pins over
+           fail slew/shift/TT: 69.378 ps (at most 60), slice_reset_n$_DFF_P_/CLK; 15 of 4993 pins over
+
+The sign-off of B0, stopped in its DRC once the cause was known, had failed the same item with the same figures;
+every other check of it that had run passed. All 15 registers hang on one leaf of the south band's plain tree,
+``clkbuf_3_7__f_clock_south_plain_net``: ingress, steering and merge state that placement put in the channel between
+slices 1 and 2, at y 76 to 87 um, while clock tree synthesis left their BUFx8 at (331.5, 42.7) um, under the slice
+row, 46.6 um from the median of its registers. Its net has 2.8 kOhm of wire. A second leaf beside it, with 11 of
+those registers, read 52.7 ps, and one 40.4 um from its registers 50.8 ps. The project's own checks do not measure
+clock slew, and the flow's repairs hold it only to the Liberty limit.
+
+The first closing round now moves each leaf buffer that drives only register clock pins (and the tree's dummy
+loads) and lies more than 30 um from their median onto that median, legalized there with every other cell held
+(``eco/clock_leaves.tcl``, commit ``ed79c01``). On the top's final database it moves five: the three above and two
+of 30.0 and 32.5 um. Since the round starts from the top's final database, the stage top-close ran again (run
+top-a0-reset3), and every later top stage with it. The step stops the round when it finds no register clock pin,
+no clock leaf, or no legal place within 10 um of a leaf's registers. Sourced in a scratch session on the top's final
+database with every clock net marked as a signal net, it stopped as it must (``eco: no clock leaf buffer found``,
+exit 1); the legalization stop was not exercised.
+
+Run top-a0-reset3
+-----------------
+
+``make stage-top-close`` at ``ed79c01`` ran from 06:25 to 07:32 UTC (68 min), then three lanes at 8 threads for the
+B0 round and each sign-off and 4 for the checks and flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - top-close, round 1
+     - the clock step as before (skew 116.0 to 81.7 ps, slow); five leaf buffers moved 30.0 to 46.6 um onto their
+       registers; 83 cells added, 2 resized, 5 moved (0.44% of 20,433); its route stopped at 321 violations and one
+       repair pass rerouted the 151 nets that they name to 0; extracted: setup +11.3 ps, hold +4.4 ps (fast)
+   * - top-close, round 2
+     - 7 cells added (three of them slice output buffers), 23 resized, 1 moved (0.15% of 20,510); setup
+       +40.8 ps on its estimate, hold +10.0 ps; routed to 0 violations without a repair pass
+   * - top-b0 (25 min)
+     - from -6.5 ps (4 endpoints, TNS -9.2 ps) at 1111 ps: 36 resized, 3 moved (0.19% of 20,516), setup +41.6 ps,
+       hold +10.0 ps on its estimate; routed to 0 violations
+   * - run-top-a0 (38 min)
+     - SIGNOFF PASS rsc_top-a0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record. Setup +31.5 ps,
+       hold +6.7 ps at 1149 ps; clock slew at the typical corner 51.9 ps at the worst register (limit 60); IR drop
+       1.065% (VSS), VDD 0.948%; 190.96 mW on the workload; the DRC deck on 313 of 1,564 windows
+   * - flat-a0 (6 min)
+     - **fails**: functional setup +6.1 ps and hold +6.7 ps, shift setup +4,108.4 ps and hold +7.5 ps, no slew miss,
+       slow insertion 538.0 ps and skew 87.9 ps, but fast skew 117.9 ps, over the 100 ps limit
+   * - run-top-b0 (36 min)
+     - SIGNOFF PASS rsc_top-b0: 30 passed; not applicable: antenna, rebuilt, faults, record. Setup +42.0 ps, hold
+       +6.9 ps at 1111 ps; 0.19% of cells touched; frozen: logic, ports, clock tree, pins, outline and M8, M9, V7,
+       V8 unchanged; clock slew 51.9 ps; IR drop 1.087% (VSS); 194.94 mW
+   * - flat-b0 (6 min)
+     - **fails** as A0: functional setup +20.4 ps and hold +6.7 ps, shift +4,108.5 ps and +7.6 ps, slow insertion
+       538.7 ps and skew 88.5 ps, fast skew 117.9 ps
+   * - checks-a0 (73 min)
+     - pass: reset (2,016 cycles), floorplan (59 items placed, 61 routed), scan (36 chains, 30,109 flops; top chains
+       1,660, 1,660, 1,661 and 8), SLVT 0.0% of 20,516 top cells, 4,838 of 4,993 top flops gated (96.9%), idle
+       power 3.2% (2.1714 of 67.3657 mW)
+   * - checks-b0
+     - frozen (slice 2 rounds, top 1 round: macros and grid unchanged, every cell within 5 um), floorplan (61
+       items), reset, scan, SLVT (slice 14.1%, top 0.0%) and clock gating pass; idle power was still running at this
+       commit
+
+Both sign-offs ran with ``--record`` and wrote the top's new figures to ``runs/signoff.csv`` (synthesized cells
+15,816 against 14,979, timed endpoints 26,542 against 25,064, setup, hold, power, area and wire length), since the
+top's RTL changed beyond the record's 2%. ``bash .ci/run`` passed in 10 min 44 s in a fresh clone of ``ed79c01``
+with an empty HOME, while round 1 of this run was routing.
+
+``runs/top-a0-reset3-routed.png`` is the closed A0 top of this run (the flow's ``final_all`` picture, scaled).
+
+Flat timing reads the skew from the earliest to the latest register clock pin of the whole engine, memories
+included. At the fast corner the latest are slice 0's registers, 383 ps from ``clk`` (its pin at 227.1 ps, as the
+slowest of the four slice pins, since its branch is the longest trunk wire and wires keep their delay at the fast
+corner while buffers speed up). The earliest are the clock pins of FIFO memory 0: ``u_fifo0.u_mem/wclk`` at
+264.7 ps and ``rclk`` at 281.2 ps, each driven straight from its clock gate, against 289.3 ps for the earliest top
+register. Without those two pins the skew would be about 94 ps. The second closing round's fast-corner step tried a
+buffer ahead of the south band's gated root and took it out again, because it put the band's latest sink at the slow
+corner (544.2 ps) past the step's ceiling (541.8 ps); it moves whole roots and cannot delay one gate's output alone.
+The leaf moves of this run touched neither these clock gates nor the slices' branches, and the slices' pins come out
+of the first round's clock step as in run top-a0-reset2, but flat timing never ran on that run, so whether it read
+the same is not known.
 
 Bench
 -----

@@ -8,6 +8,14 @@ named here have their own records in this folder.
 How the levels were closed
 --------------------------
 
+At commit ``ed79c01`` (run top-a0-reset3, with the registered reset ports of ``461e590``) the top is signed off at A0
+(setup +31.5 ps, hold +6.7 ps) and B0 (+42.0 ps, +6.9 ps, 0.19% of cells touched), the slice at both revisions
+(run clean-signoff3), and the project's checks pass, but flat timing fails at both revisions on the fast corner's
+clock skew, 117.9 ps against 100 ps. The first full sign-off of that top's predecessor, run top-a0-reset2, failed
+sign-off's clock slew at the typical corner (69.4 ps against 60 ps on 15 registers of one leaf 47 um from its
+buffer); the first closing round now moves such leaf buffers onto their registers (``eco/clock_leaves.tcl``). The
+account below is that of the earlier top, before the reset ports changed.
+
 At commit ``4372922`` both levels were signed off at A0 and at B0, and flat timing passed at both. ``make signoff``
 from a clean checkout had built and signed off every level but had not yet ended without a failed stage, and the
 release backlog of design review R37 was open. ``signoff run`` gives SIGNOFF PASS rsc_slice-a0 on the
@@ -54,7 +62,8 @@ Known weaknesses
   keeps ``in_ready`` low for 124 of the next 300 cycles while records for it keep coming. Holding the backlog would
   need about 7 kbit per slice beyond the eight memories.
 - Four mutants survive sign-off's mutant check. At ``461e590`` the draw numbers the top's 29, 90 and 96 (94 below)
-  and 28 (``s2_ahead_half``). Record "Mutant survivors" decides each with an own check: top 94 is
+  and 28 (``s2_ahead_half``); the sign-offs of run top-a0-reset3, on the same RTL with 8 jobs rather than 4, number
+  the output stage's ``copy_handle`` mutant 95 and the others alike. Record "Mutant survivors" decides each with an own check: top 94 is
   proved without effect on the output stage's outputs, slice 30 is killed by the root clock gate check of ``make
   check-root-gate`` (sign-off's bench may not bind the probe it needs, so sign-off still counts it as a survivor),
   and top 29 and 90 change the words at the ports in an order that the interface specification leaves free, so no
@@ -145,3 +154,21 @@ Known weaknesses
   exactly. The bound's other points and mixes rest on the derivation in the interface specification.
 - The tail of ``eco/route_repair.tcl`` repeats that of ``eco/timing_round.tcl``. Merging them changes inputs of the
   top's closing and B0 stages, so it waits for a rebuild that has another reason.
+- Flat timing fails at A0 and B0 on the fast corner's skew (117.9 ps, limit 100 ps; run top-a0-reset3). FIFO memory
+  0's write and read clock pins hang straight on their clock gates, with no tree below, and arrive about 25 ps ahead
+  of every top register at the fast corner; slice 0's pin, at the end of the longest trunk wire, is 26 ps later than
+  slice 2's there. The second closing round's fast-corner step lifts whole band roots within a slow-corner ceiling and
+  gave up (a buffer ahead of the south gated root ended its latest sink at 544.2 ps against 541.8 ps). A mend needs a
+  delay ahead of those memory pins, or a tree below their gates, and the closing rounds and everything after them run
+  again; it was not started in the session that found it. Whether run top-a0-reset2 read the same is not known, as
+  flat timing never ran on it.
+- Nothing before sign-off measures clock slew at the typical corner: the flow's repairs and the rounds hold clock
+  nets to the Liberty limit only, and the 60 ps limit was first met in sign-off (run top-a0-reset2).
+- The clock pins of the south band's clock gates read up to 159.4 ps of slew at the typical corner (the net
+  ``clknet_2_2_0_clock_south_net``, one BUFx12f for 14 gates over 63 um; run top-a0-reset3). Sign-off's 60 ps limit
+  binds register clock pins, not gates, and the Liberty limit of 320 ps is met, so nothing fails; the leaf step
+  moves only buffers whose loads are registers.
+- The leaf step's 30 um threshold comes from one survey of the top (the failing leaf at 46.6 um, one at 40.4 um
+  reading 50.8 ps); it moved five buffers, two of which (30.0 and 32.5 um) read under 40 ps before.
+- The top's scan enable keeps +7.9 ps of hold at A0 in flat shift timing (30,286 SE pins), against +65.2 ps on the
+  earlier top; the worst pin is inside slice 0. It passes, and the cause of the drop was not looked into.

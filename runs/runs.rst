@@ -285,13 +285,24 @@ table.
      - Clean sign-off 3
    * - top-a0-reset2
      - rsc_top
-     - both A0 closing rounds, final (RTL of ``461e590``); not signed off
-     - +13.1 (extracted, after round 1)
+     - both A0 closing rounds, final, B0 round (RTL of ``461e590``); sign-off fails clock slew (69.4 ps at typical, limit 60)
+     - +32.1 (sign-off)
      - 0
-     - +10.0
+     - +6.6 (sign-off)
      - 0
-     - 0 router violations at route, after round 1's repair pass and in round 2
-     - 15,824 (synthesized), 20,510 (round 2)
+     - 0 router violations at route, after round 1's repair pass and in round 2; sign-off DRC and LVS pass
+     - 15,816 (sign-off), 20,513 (B0)
+     - not read
+     - Clean sign-off 3
+   * - top-a0-reset3
+     - rsc_top
+     - closing rounds again with the leaf step of ``ed79c01``, B0 round, SIGNOFF PASS rsc_top-a0 and rsc_top-b0; flat timing fails (fast skew 117.9 ps)
+     - +31.5 (A0 sign-off), +42.0 (B0 sign-off)
+     - 0
+     - +6.7 (A0), +6.9 (B0)
+     - 0
+     - 0 router violations after each round (round 1 after one repair pass); sign-off DRC and LVS pass
+     - 15,816 (sign-off), 20,516 (B0)
      - not read
      - Clean sign-off 3
    * - top-a0-rebuild1

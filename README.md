@@ -7,27 +7,23 @@ four hardened slices, and merges their words into one 128-bit stream to the DMA 
 the output FIFO and the reference tick. It is built in ASAP7 at 870 MHz (A0) and raised to 900 MHz (B0) by timing
 ECO on the frozen A0 databases.
 
-<img src="runs/top-a0-reset2-routed.png" width="640" alt="Closed A0 top with its four slices (run top-a0-reset2)">
+<img src="runs/top-a0-reset3-routed.png" width="640" alt="Closed A0 top with its four slices (run top-a0-reset3)">
 
 ## State
 
-The figures here come from commit `461e590` unless a row names an earlier run.
+The figures here come from commit `ed79c01` (top, run top-a0-reset3) and `461e590` with the bench of `fbba5ca`
+(slice, run clean-signoff3) unless a row names an earlier run.
 
-The top's RTL changed at `461e590`: `rst_n` is sampled on `clk` by a two-stage synchronizer, so `in_ready` and
-`out_valid` are flops that change only on clock edges, and top reads have 9 response entries, so that reads mixed
-with segments never stop the input. The slice did not change.
-
-- **Slice**: SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 at `461e590` with the bench of `fbba5ca`, built again from an empty build folder (run
-  clean-signoff3), every figure equal to `runs/signoff.csv`.
-- **Top**: laid out again from `461e590` (run top-a0-reset2, `runs/clean-signoff3.rst`). It is not yet signed off at
-  either revision. Both A0 closing rounds passed (`make stage-top-close`): the first ended at +13.1 ps setup and
-  +10.0 ps hold extracted, the second at +40.6 ps setup on its estimate, each routed to 0 violations. Sign-off's slack check alone
-  (`--only slack`) reads +32.1 ps setup and +6.6 ps hold on the closed A0 top.
-- **Function**: at `461e590` the top's bench passes 12 of 12 runs, coverage passes and the mutants reach 28 of 30
-  and 18 of 20 in control logic.
-
-The top's figures in the table below are those of the top before `461e590` (run clean-signoff2 at `8e97c87`,
-RTL of `40e7b58`) and no longer describe the delivered top.
+- **Slice**: SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 (run clean-signoff3), every figure equal to
+  `runs/signoff.csv`.
+- **Top**: SIGNOFF PASS rsc_top-a0 (setup +31.5 ps, hold +6.7 ps) and rsc_top-b0 (+42.0 ps, +6.9 ps, 0.19% of
+  cells touched by its round), run top-a0-reset3 (`runs/clean-signoff3.rst`). The project's checks pass at A0; at
+  B0 every one passed but idle power, which was still running at this commit.
+- **Flat timing fails at A0 and B0**: the fast corner's clock skew over the whole engine is 117.9 ps against the
+  100 ps limit (slow 87.9 ps; setup, hold and insertion pass). The earliest pins are FIFO memory 0's clock pins,
+  fed straight from their clock gates about 25 ps ahead of every top register, and the latest slice 0's registers.
+- **Function**: the top's bench passes 12 of 12 runs, coverage 100% of lines and branches, mutants 28 of 30 and 18
+  of 20 in control logic.
 
 Open:
 - **Release backlog** (design review R37). One slice that releases many held words keeps `in_ready` low while
@@ -36,8 +32,9 @@ Open:
   slice and is left for after release 1.0. It is the only row in `signoff/pending`.
 - **Release 1.0** has not been run. A trial of `signoff run --release` on the A0 slice (`runs/release-trial.rst`)
   passed every check but the record of timed endpoints, which commit `c9965e8` renewed.
-- **Top sign-off at `461e590`**: `signoff run` of rsc_top at A0 and B0, the top's B0 round, flat timing and the
-  project's checks of both revisions have not run on the new top.
+- **Flat clock skew at the fast corner** (above). The closing round's fast-corner step moves whole band roots, and
+  delaying the south gated root broke its slow-corner ceiling; the memory clock gates need a delay of their own,
+  which needs the closing rounds run again.
 - **Hand-off views** were built by `make handoff` on the build of clean-signoff1 only, whose top is superseded.
 
 Known weaknesses are listed in `runs/closure.rst`, with the account of how the levels were closed. The integration
@@ -47,27 +44,27 @@ notes (`doc/integration.rst`) give what the chip needs.
 
 | Target | Specification | A0 (1149 ps) | B0 (1111 ps) | Run |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | no negative slack | slice +6.1 ps, top +27.9 ps | slice +33.9 ps, top +42.2 ps | sign-off of each level (slice-a0-rebuild2, top-a0-close7, slice-b0-rebuild2, clean-signoff1) |
-| Hold, FF | no negative slack | slice +8.1 ps, top +9.6 ps | slice +10.0 ps, top +10.0 ps | as above |
-| Flat timing through the slices | no negative slack, in both modes | func +6.1 / +8.1 ps, shift +3,643.5 / +8.1 ps | func +15.8 / +10.0 ps, shift +3,643.5 / +10.0 ps | flat-a0, flat-b0 of clean-signoff1 |
-| `scan_en` in shift | timed with its port budget | +3,643.5 ps setup, +65.2 ps hold at 29,988 SE pins | | `scripts/flat_timing.tcl` at `3cf5a78` |
-| Clock skew and insertion, flat | at most 100 ps and 595 ps | 84.6 ps slow, 96.3 ps fast; 532.5 ps | 84.3 ps, 96.4 ps; 532.6 ps | flat-a0, flat-b0 of clean-signoff1 |
+| Setup, SS 0.63 V 100 C, 5% OCV | no negative slack | slice +6.1 ps, top +31.5 ps | slice +33.9 ps, top +42.0 ps | sign-off of each level (slice: clean-signoff3; top: top-a0-reset3) |
+| Hold, FF | no negative slack | slice +8.1 ps, top +6.7 ps | slice +10.0 ps, top +6.9 ps | as above |
+| Flat timing through the slices | no negative slack, in both modes | func +6.1 / +6.7 ps, shift +4,108.4 / +7.5 ps | func +20.4 / +6.7 ps, shift +4,108.5 / +7.6 ps | flat-a0, flat-b0 of top-a0-reset3 |
+| `scan_en` in shift | timed with its port budget | +4,108.4 ps setup, +7.9 ps hold at 30,286 SE pins | | flat-a0 of top-a0-reset3 |
+| Clock skew and insertion, flat | at most 100 ps and 595 ps | **open**: 87.9 ps slow, 117.9 ps fast; 538.0 ps | **open**: 88.5 ps, 117.9 ps; 538.7 ps | flat-a0, flat-b0 of top-a0-reset3 |
 | Throughput | 1 segment per cycle | 1.0 | 1.0 | bench run `workload` |
 | In-order latency | at most 13 cycles | 12 cycles | 12 cycles | bench run `latency` |
 | Release backlog | each slice accepts a segment every cycle | **open**: `in_ready` low 124 of 300 cycles after a release of 144 words | same | bench run `exhaust` |
-| SLVT share | at most 32% per level | slice 13.3%, top 0.0% | slice 14.1%, top 0.0% | `make checks-a0`, `checks-b0` |
-| Idle power | at most 15% of the workload | 3.2% (2.1630 of 67.3656 mW) | 3.2% (2.2489 of 69.7392 mW) | `make check-idle-power`, runs/idle-power.rst |
-| Gated flops | at least 90% | slice 99.9%, top 96.9% | same | `make check-gating-slice`, `check-gating-top` |
-| Scan | 8 chains per slice, 4 at the top | slice 8 x 785 flops; top 1,562, 1,563, 1,563 and 8 | same | `make check-scan-slice`, `check-scan-top` |
-| Static IR drop | at most 2% (slice 0.6%, top 1.4%) | slice 0.42%, top 1.07% | slice 0.43%, top 1.09% | sign-off of each level |
+| SLVT share | at most 32% per level | slice 13.3%, top 0.0% | slice 14.1%, top 0.0% | `make checks-a0`, `checks-b0` (top-a0-reset3) |
+| Idle power | at most 15% of the workload | 3.2% (2.1714 of 67.3657 mW) | running (3.2%, 2.2489 of 69.7392 mW, on the earlier top) | `make check-idle-power` (top-a0-reset3; split by level in runs/idle-power.rst, run clean-signoff1) |
+| Gated flops | at least 90% | slice 99.9%, top 96.9% (4,838 of 4,993) | same | `make check-gating-slice`, `check-gating-top` (checks of top-a0-reset3) |
+| Scan | 8 chains per slice, 4 at the top | slice 8 x 785 flops; top 1,660, 1,660, 1,661 and 8 | same | `make check-scan-slice`, `check-scan-top` (checks of top-a0-reset3) |
+| Static IR drop | at most 2% (slice 0.6%, top 1.4%) | slice 0.42%, top 1.07% | slice 0.43%, top 1.09% | sign-off of each level (as for setup) |
 | DRC, LVS | clean | pass | pass | sign-off of each level |
 | Outline | slice at most 16,800 um2, top at most 150,200 um2, 3:1 | 16,615.4 um2; 150,155 um2 (670.8 x 223.8 um) | same | sign-off, `make check-floorplan-top` |
 | Floorplan | four slices in a row, channels at most 12 um | 11.23 um channels; policy memories north, FIFO south; pins on their sides | same | `make check-floorplan-top` |
 | Layers | slices M1 to M6, top M1 to M7, M8 and M9 power | pass | pass, M8 and M9 frozen | sign-off, `make check-floorplan-top` |
 | Slice utilization | 52% | 52.2% placed | | slice-a0-route4 |
-| ECO rounds | at most 4% of instances per level, frozen design | | slice 1.28%, top 0.22%; macros and grid unchanged, largest step 1.35 um | rsc_slice-b0, rsc_top-b0, runs/b0-rounds.rst |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of mutants, 70% of control | 12 of 12 runs; 100% of lines and branches at both levels; slice 29 of 30 and 20 of 20, top 28 of 30 and 18 of 20; each survivor decided by an own check (one proved harmless, one killed by `make check-root-gate`, two change the words within the interface's freedom) | same RTL | sign-off of clean-signoff1, runs/mutants-survivors.rst |
-| Cells | slice about 46,000 (corrected), top about 12,500 | slice 45,203 synthesized, 46,878 routed; top 14,979 synthesized | | sign-off figures |
+| ECO rounds | at most 4% of instances per level, frozen design | | slice 1.28%, top 0.19%; macros and grid unchanged, largest step 1.35 um in the slice | rsc_slice-b0, rsc_top-b0, runs/b0-rounds.rst |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of mutants, 70% of control | 12 of 12 runs; 100% of lines and branches at both levels; slice 29 of 30 and 20 of 20, top 28 of 30 and 18 of 20; each survivor decided by an own check (one proved harmless, one killed by `make check-root-gate`, two change the words within the interface's freedom) | same RTL | sign-off of clean-signoff3 (slice) and top-a0-reset3 (top), runs/mutants-survivors.rst |
+| Cells | slice about 46,000, top about 16,000 (both corrected) | slice 45,203 synthesized, 46,878 routed; top 15,816 synthesized, 20,516 routed | | sign-off figures, closing round |
 
 ## Building
 
@@ -86,8 +83,8 @@ example under `/var/cache`) before a long run.
 | `make rounds` | the endpoint lists of each B0 round (`runs/b0-rounds/`) |
 | `make check-mutant-proofs`, `check-root-gate`, `check-mutant-races` | the checks of the surviving mutants (`runs/mutants-survivors.rst`) |
 
-CI passed in 954 s in a fresh clone of `8e97c87` with an empty HOME. At `461e590` its top steps were run one by one
-(lock, design, bench, coverage and mutants; the early check of the synthesized top), not `.ci/run` as a whole.
+`bash .ci/run` passed in 10 min 44 s in a fresh clone of `ed79c01` with an empty HOME, beside a closing round of the
+top on the same machine.
 `make -j2 signoff` takes about 6 h 20 min on 15 cores with 8 threads a stage, and up to two large jobs at once
 (a detailed route takes about 17 GB, a top's `signoff run` about 12 GB): start no third one beside it.
 
