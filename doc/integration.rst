@@ -35,7 +35,7 @@ the policy memories fill a band along the north edge, the merge and the FIFO mem
 and the reference domain and the scan logic sit at the west end. Plan, section Floorplan, derives these sizes.
 
 Positions are in um from the engine's lower-left corner. They come from the abstract that ``make handoff`` wrote on
-the build of run clean-signoff1, which is the same file for A0 and B0.
+the build of run top-a0-reset3, which is the same file for A0 and B0.
 
 .. table:: Pins
 
@@ -44,15 +44,15 @@ the build of run clean-signoff1, which is the same file for A0 and B0.
    ============================  =========  ======  ========  =====  =========================
    ``clk``                       in         1       north     M5     x = 335.421, edge centre
    ``rst_n``                     in         1       north     M5     x = 333.405
-   ``in_valid``, ``in_data``     in         1, 128  north     M5     x = 309.7 to 375.4
-   ``in_ready``                  out        1       north     M5     x = 342.7
-   ``out_valid``, ``out_data``   out        1, 128  south     M5     x = 308.9 to 364.5
-   ``out_ready``                 in         1       south     M5     x = 344.0
-   ``ref_clk``                   in         1       west      M4     y = 164.3
-   ``ref_rst_n``                 in         1       west      M4     y = 164.2
+   ``in_valid``, ``in_data``     in         1, 128  north     M5     x = 320.7 to 375.4
+   ``in_ready``                  out        1       north     M5     x = 340.7
+   ``out_valid``, ``out_data``   out        1, 128  south     M5     x = 308.7 to 364.6
+   ``out_ready``                 in         1       south     M5     x = 339.3
+   ``ref_clk``                   in         1       west      M4     y = 171.9
+   ``ref_rst_n``                 in         1       west      M4     y = 171.7
    ``scan_en``                   in         1       west      M4     y = 184.6
-   ``scan_in``                   in         36      west      M4     y = 37.3 to 177.3
-   ``scan_out``                  out        36      west      M4     y = 5.3 to 162.7
+   ``scan_in``                   in         36      west      M4     y = 41.8 to 175.3
+   ``scan_out``                  out        36      west      M4     y = 1.7 to 162.7
    ``VDD``, ``VSS``              supply             top face  M9     straps, see Power
    ============================  =========  ======  ========  =====  =========================
 
@@ -331,8 +331,8 @@ reads the signed-off databases that ``make signoff`` leaves in the build folder 
 ``HANDOFF_OUT/REV/LEVEL/``, by default under ``build/handoff``. It first checks that every input is there, and stops
 before it writes anything if one is missing. It ends with ``HANDOFF_OUT/REV/MANIFEST.txt``, which lists each file's
 SHA-256, size and path, the git commit (marked ``-dirty`` where the working tree differs from it) and the build
-folder. On the build of run clean-signoff1, A0 took 7 min 18 s and B0 7 min 43 s, with at most 1.13 GB a process,
-and each revision gave 29 views. Views are built, never committed.
+folder. On the build of run top-a0-reset3, at commit ``3c3f5b3``, both revisions together took 11 min 35 s, with
+at most 1.15 GB a process, and each gave 29 views. Views are built, never committed.
 
 .. list-table:: Views of each level and revision
    :header-rows: 1

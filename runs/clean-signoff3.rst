@@ -165,10 +165,14 @@ B0 round and each sign-off and 4 for the checks and flat timing.
      - pass: reset (2,016 cycles), floorplan (59 items placed, 61 routed), scan (36 chains, 30,109 flops; top chains
        1,660, 1,660, 1,661 and 8), SLVT 0.0% of 20,516 top cells, 4,838 of 4,993 top flops gated (96.9%), idle
        power 3.2% (2.1714 of 67.3657 mW)
-   * - checks-b0
-     - frozen (slice 2 rounds, top 1 round: macros and grid unchanged, every cell within 5 um), floorplan (61
-       items), reset, scan, SLVT (slice 14.1%, top 0.0%) and clock gating pass; idle power was still running at this
-       commit
+   * - checks-b0 (71 min)
+     - pass: frozen (slice 2 rounds, top 1 round: macros and grid unchanged, every cell within 5 um), floorplan (61
+       items), reset, scan, SLVT (slice 14.1%, top 0.0%), clock gating, idle power 3.2% (2.2576 of 69.7386 mW)
+   * - ``make handoff`` (11 min 35 s, at ``3c3f5b3``)
+     - 29 views for each revision; every read-back check passes (timing views in both modes, layout views,
+       physical netlist, stream), with the known note on the ``clk`` and ``rst_n`` shapes (``pins of 50/251 reach
+       0.100 um beyond the outline``); the stream and scan pins moved from their places in run clean-signoff1, and
+       the integration notes give the new ones
 
 Both sign-offs ran with ``--record`` and wrote the top's new figures to ``runs/signoff.csv`` (synthesized cells
 15,816 against 14,979, timed endpoints 26,542 against 25,064, setup, hold, power, area and wire length), since the

@@ -17,8 +17,8 @@ The figures here come from commit `ed79c01` (top, run top-a0-reset3) and `461e59
 - **Slice**: SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 (run clean-signoff3), every figure equal to
   `runs/signoff.csv`.
 - **Top**: SIGNOFF PASS rsc_top-a0 (setup +31.5 ps, hold +6.7 ps) and rsc_top-b0 (+42.0 ps, +6.9 ps, 0.19% of
-  cells touched by its round), run top-a0-reset3 (`runs/clean-signoff3.rst`). The project's checks pass at A0; at
-  B0 every one passed but idle power, which was still running at this commit.
+  cells touched by its round), run top-a0-reset3 (`runs/clean-signoff3.rst`). The project's checks pass at both
+  revisions (`make checks-a0`, `checks-b0`), and `make handoff` built and read back the views of both.
 - **Flat timing fails at A0 and B0**: the fast corner's clock skew over the whole engine is 117.9 ps against the
   100 ps limit (slow 87.9 ps; setup, hold and insertion pass). The earliest pins are FIFO memory 0's clock pins,
   fed straight from their clock gates about 25 ps ahead of every top register, and the latest slice 0's registers.
@@ -35,7 +35,6 @@ Open:
 - **Flat clock skew at the fast corner** (above). The closing round's fast-corner step moves whole band roots, and
   delaying the south gated root broke its slow-corner ceiling; the memory clock gates need a delay of their own,
   which needs the closing rounds run again.
-- **Hand-off views** were built by `make handoff` on the build of clean-signoff1 only, whose top is superseded.
 
 Known weaknesses are listed in `runs/closure.rst`, with the account of how the levels were closed. The integration
 notes (`doc/integration.rst`) give what the chip needs.
@@ -53,7 +52,7 @@ notes (`doc/integration.rst`) give what the chip needs.
 | In-order latency | at most 13 cycles | 12 cycles | 12 cycles | bench run `latency` |
 | Release backlog | each slice accepts a segment every cycle | **open**: `in_ready` low 124 of 300 cycles after a release of 144 words | same | bench run `exhaust` |
 | SLVT share | at most 32% per level | slice 13.3%, top 0.0% | slice 14.1%, top 0.0% | `make checks-a0`, `checks-b0` (top-a0-reset3) |
-| Idle power | at most 15% of the workload | 3.2% (2.1714 of 67.3657 mW) | running (3.2%, 2.2489 of 69.7392 mW, on the earlier top) | `make check-idle-power` (top-a0-reset3; split by level in runs/idle-power.rst, run clean-signoff1) |
+| Idle power | at most 15% of the workload | 3.2% (2.1714 of 67.3657 mW) | 3.2% (2.2576 of 69.7386 mW) | `make check-idle-power` (top-a0-reset3; split by level in runs/idle-power.rst, run clean-signoff1) |
 | Gated flops | at least 90% | slice 99.9%, top 96.9% (4,838 of 4,993) | same | `make check-gating-slice`, `check-gating-top` (checks of top-a0-reset3) |
 | Scan | 8 chains per slice, 4 at the top | slice 8 x 785 flops; top 1,660, 1,660, 1,661 and 8 | same | `make check-scan-slice`, `check-scan-top` (checks of top-a0-reset3) |
 | Static IR drop | at most 2% (slice 0.6%, top 1.4%) | slice 0.42%, top 1.07% | slice 0.43%, top 1.09% | sign-off of each level (as for setup) |
