@@ -160,7 +160,10 @@ Known weaknesses
   slice 2's there. The second closing round's fast-corner step lifts whole band roots within a slow-corner ceiling and
   gave up (a buffer ahead of the south gated root ended its latest sink at 544.2 ps against 541.8 ps). A mend needs a
   delay ahead of those memory pins, or a tree below their gates, and the closing rounds and everything after them run
-  again; it was not started in the session that found it. Whether run top-a0-reset2 read the same is not known, as
+  again; it was not started in the session that found it. The clock step's own tools (``eco_clock::add_before``,
+  which already places a buffer beside a macro pin) sit in ``eco/clock_window.tcl``, an input of the slice's stages
+  too, so a step there reruns the slice's closing and B0 stages; a step of the top's own (as ``eco/clock_leaves.tcl``
+  is) or a tree below the gates at clock tree synthesis (``flow/rsc_top/post_cts.tcl``, from top-cts on) does not. Whether run top-a0-reset2 read the same is not known, as
   flat timing never ran on it.
 - Nothing before sign-off measures clock slew at the typical corner: the flow's repairs and the rounds hold clock
   nets to the Liberty limit only, and the 60 ps limit was first met in sign-off (run top-a0-reset2).
