@@ -61,14 +61,14 @@ Known weaknesses
 - A release backlog stops the input for a while (design review R37): one slice that releases 144 words at once
   keeps ``in_ready`` low for 124 of the next 300 cycles while records for it keep coming. Holding the backlog would
   need about 7 kbit per slice beyond the eight memories.
-- Four mutants survive sign-off's mutant check. At ``461e590`` the draw numbers the top's 29, 90 and 96 (94 below)
-  and 28 (``s2_ahead_half``); the sign-offs of run top-a0-reset3, on the same RTL with 8 jobs rather than 4, number
-  the output stage's ``copy_handle`` mutant 95 and the others alike. Record "Mutant survivors" decides each with an own check: top 94 is
-  proved without effect on the output stage's outputs, slice 30 is killed by the root clock gate check of ``make
-  check-root-gate`` (sign-off's bench may not bind the probe it needs, so sign-off still counts it as a survivor),
-  and top 29 and 90 change the words at the ports in an order that the interface specification leaves free, so no
-  check written from it can kill them. The proof of 94 assumes that the output stage is never pushed while full,
-  which the stage's assertions check in every bench run but which is not proved.
+- Four mutants survive sign-off's mutant check. At ``461e590`` the draw numbers the top's 29, 90 and 96 (94 below) and
+  28 (``s2_ahead_half``); the sign-offs of run top-a0-reset3, on the same RTL with 8 jobs rather than 4, number the
+  output stage's ``copy_handle`` mutant 95 and the others alike. Record "Mutant survivors" decides each with an own
+  check: top 94 is proved without effect on the output stage's outputs, slice 30 is killed by the root clock gate
+  check of ``make check-root-gate`` (sign-off's bench may not bind the probe it needs, so sign-off still counts it as
+  a survivor), and top 29 and 90 change the words at the ports in an order that the interface specification leaves
+  free, so no check written from it can kill them. The proof of 94 assumes that the output stage is never pushed while
+  full, which the stage's assertions check in every bench run but which is not proved.
 - The bench's core reset check takes the third edge after ``rst_n`` falls as exact, as zero-delay simulation gives it,
   so it does not accept the fourth edge that Interface, section Resets, allows where ``rst_n`` falls within the setup
   and hold window. Its checks that records taken after ``rst_n`` fell leave no word never act on the RTL before
@@ -163,8 +163,8 @@ Known weaknesses
   again; it was not started in the session that found it. The clock step's own tools (``eco_clock::add_before``,
   which already places a buffer beside a macro pin) sit in ``eco/clock_window.tcl``, an input of the slice's stages
   too, so a step there reruns the slice's closing and B0 stages; a step of the top's own (as ``eco/clock_leaves.tcl``
-  is) or a tree below the gates at clock tree synthesis (``flow/rsc_top/post_cts.tcl``, from top-cts on) does not. Whether run top-a0-reset2 read the same is not known, as
-  flat timing never ran on it.
+  is) or a tree below the gates at clock tree synthesis (``flow/rsc_top/post_cts.tcl``, from top-cts on) does not.
+  Whether run top-a0-reset2 read the same is not known, as flat timing never ran on it.
 - Nothing before sign-off measures clock slew at the typical corner: the flow's repairs and the rounds hold clock
   nets to the Liberty limit only, and the 60 ps limit was first met in sign-off (run top-a0-reset2).
 - The clock pins of the south band's clock gates read up to 159.4 ps of slew at the typical corner (the net

@@ -29,12 +29,12 @@ Open:
 - **Release backlog** (design review R37). One slice that releases many held words keeps `in_ready` low while
   records for it keep coming: 124 of 300 cycles after a release of 144 words, the bound that the interface
   specification gives (section Release backlog) and the bench checks. Holding the backlog needs about 7 kbit per
-  slice and is left for after release 1.0. It is the only row in `signoff/pending`.
+  slice and is left for after release 1.0. It stands in `signoff/pending` as `backlog_stall`.
 - **Release 1.0** has not been run. A trial of `signoff run --release` on the A0 slice (`runs/release-trial.rst`)
   passed every check but the record of timed endpoints, which commit `c9965e8` renewed.
 - **Flat clock skew at the fast corner** (above). The closing round's fast-corner step moves whole band roots, and
   delaying the south gated root broke its slow-corner ceiling; the memory clock gates need a delay of their own,
-  which needs the closing rounds run again.
+  which needs the closing rounds run again. It stands in `signoff/pending` as `flat_skew_fast`.
 
 Known weaknesses are listed in `runs/closure.rst`, with the account of how the levels were closed. The integration
 notes (`doc/integration.rst`) give what the chip needs.
