@@ -217,11 +217,11 @@ Reset
 -----
 
 ``rst_n`` resets the core domain and ``ref_rst_n`` the reference domain. Both are active low and may be asserted
-asynchronously. Each enters through its own two-flop synchronizer. The core's samples ``rst_n`` on both edges of
-``clk``, so ``in_ready`` and ``out_valid`` change only on clock edges. The reference domain's asserts at once and
-releases on the second edge of ``ref_clk``. Its two flops are the only ones with an asynchronous reset, and they are
-on no scan chain. The core reset is then pipelined once in the top and once more in each slice, so every level
-leaves reset on the same edge. All other flops reset synchronously.
+asynchronously. Each enters through its own two-flop synchronizer. The core's samples ``rst_n`` on the rising edge of
+``clk``, at its assertion as at its release, so ``in_ready`` and ``out_valid`` change only on clock edges. The
+reference domain's asserts at once and releases on the second edge of ``ref_clk``. Its two flops are the only ones
+with an asynchronous reset, and they are on no scan chain. The core reset is then pipelined once in the top and once
+more in each slice, so every level leaves reset on the same edge. All other flops reset synchronously.
 
 To bring an engine up:
 
@@ -255,8 +255,9 @@ A longer release keeps ``in_ready`` low for a while (design review R37, open). T
 one word that each record brings, and the output takes at most one word per cycle for all four slices together, so
 each held word keeps one record out at the input, less the 4 that the engine stores. With ``out_ready`` high and
 records offered on every cycle, ``in_ready`` is low for at most *H* - 4 cycles, where *H* counts the held words that
-leave the slices from the release until you first pause, or *H* - 3 where they leave through a flush. A slice holds at most 128 words, so the largest backlog of
-one slice costs 124 cycles. These cycles need not be consecutive.
+leave the slices from the release until you first pause, or *H* - 3 where they leave through a flush. A slice
+holds at most 128 words, so the largest backlog of one slice costs 124 cycles, or 125 where its words leave through
+flushes. These cycles need not be consecutive.
 
 .. table:: Bound on the stall, ``SLOTS`` = 8
 

@@ -124,15 +124,16 @@ extra tick. The crossing is constrained to one core period with no hold check, a
 top's constraints.
 
 Each reset enters through its own two-stage synchronizer wrapper. The reference reset's asserts asynchronously and
-releases on the second edge. Its two flops are the only ones with an asynchronous reset, and they stay out of the
-scan chains. The core reset's samples ``rst_n`` on both edges, because the parser and the DMA writer sample
-``in_ready`` and ``out_valid`` on ``clk`` and keep running through a core reset. Both ports are flops that fall on the
-edge after the synchronizer's output falls, and the top's logic enters reset one edge later, from the pipelined
-copy below, so a record or word transferred on that edge is taken by logic out of reset and dropped with the rest.
-Every other flop has a synchronous reset, because the kit's scan flops have none. The core reset is pipelined once
-in the top and registered once more at each slice, so every level leaves reset on the same edge. A reset clears flops, not memories. Each slice therefore keeps a valid bit per flow in flops and the top keeps
-a written bit per policy row. Memory contents after power-up or scan shift are never used. The behaviour of each
-reset alone and its minimum width of 16 cycles are given in Interface, section Resets.
+releases on the second edge. Its two flops are the only ones with an asynchronous reset, and they stay out of the scan
+chains. The core reset's samples ``rst_n`` on the rising edge of ``clk``, at its assertion as at its release, because
+the parser and the DMA writer sample ``in_ready`` and ``out_valid`` on ``clk`` and keep running through a core reset.
+Both ports are flops that fall on the edge after the synchronizer's output falls, and the top's logic enters reset one
+edge later, from the pipelined copy below, so a record or word transferred on that edge is taken by logic out of reset
+and dropped with the rest. Every other flop has a synchronous reset, because the kit's scan flops have none. The core
+reset is pipelined once in the top and registered once more at each slice, so every level leaves reset on the same
+edge. A reset clears flops, not memories. Each slice therefore keeps a valid bit per flow in flops and the top keeps a
+written bit per policy row. Memory contents after power-up or scan shift are never used. The behaviour of each reset
+alone and its minimum width of 16 cycles are given in Interface, section Resets.
 
 Pipeline and latency
 --------------------
