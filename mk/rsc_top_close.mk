@@ -74,7 +74,8 @@ TOP_CLOSE2_ORFS = $(TOP_CLOSE_ORFS) \
   ECO_START=$(abspath $(TOP_CLOSE_ROUND1))/6_final.odb \
   ECO_START_SPEF=$(abspath $(TOP_CLOSE_ROUND1))/6_final.spef \
   ECO_CLOCK_WINDOW="slow 136 216 8" ECO_CLOCK_FLOOR="fast 85 156 95" \
-  $(TOP_FLAT_MARGINS)
+  $(TOP_FLAT_MARGINS) \
+  ECO_PRE_REPAIR_TCL=$(CURDIR)/eco/close_round2.tcl
 
 top-close-round2: top-check-views ## Top: second closing round, from the first one's extraction
 	@test -f $(TOP_CLOSE_ROUND1)/6_final.spef || { echo "top: no first closing round in $(TOP_CLOSE_ROUND1)"; exit 1; }
