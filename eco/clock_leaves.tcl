@@ -82,9 +82,7 @@ foreach leaf $leaves {
     }
   }
   set status [catch {detailed_placement -max_displacement $leaf_displacement} message]
-  foreach other $held {
-    $other setPlacementStatus PLACED
-  }
+  eco::unlock $held
   if {$status} {
     error "eco: clock leaf [$inst getName] could not be placed within $leaf_displacement um of its registers: $message"
   }
