@@ -17,14 +17,15 @@ power grid and clock tree are the same in both, so one footprint serves either r
    =====================  ========  ==========  ==========  =============================================
    ``rsc_slice``          A0        +6.1 ps     +8.1 ps     SIGNOFF PASS rsc_slice-a0, run clean-signoff3
    ``rsc_slice``          B0        +33.9 ps    +10.0 ps    SIGNOFF PASS rsc_slice-b0, run clean-signoff3
-   ``rsc_top``            A0        +31.5 ps    +6.7 ps     SIGNOFF PASS rsc_top-a0, run top-a0-reset3
-   ``rsc_top``            B0        +42.0 ps    +6.9 ps     SIGNOFF PASS rsc_top-b0, run top-a0-reset3
+   ``rsc_top``            A0        +33.3 ps    +6.7 ps     SIGNOFF PASS rsc_top-a0, run top-a0-reset4
+   ``rsc_top``            B0        +42.3 ps    +6.8 ps     SIGNOFF PASS rsc_top-b0, run top-a0-reset4
    =====================  ========  ==========  ==========  =============================================
 
-Each level is signed off at both revisions, but flat timing of the engine fails at both: the clock skew at the fast
-corner is 117.9 ps against the 100 ps limit (see Clocks). Figures of the top below that name a run before
-top-a0-reset3 (clean-signoff1, clean-signoff2 or an earlier top-a0 or top-b0 run) were read on the top with the
-earlier reset ports, which is not delivered, and stand where the new top's runs did not measure them again. The
+Each level is signed off at both revisions, and flat timing of the engine passes at both (see Clocks). Figures of
+the top below that name a run before top-a0-reset3 (clean-signoff1, clean-signoff2 or an earlier top-a0 or top-b0
+run) were read on the top with the earlier reset ports, which is not delivered, and stand where the new top's runs
+did not measure them again. Run top-a0-reset4 differs from run top-a0-reset3 only by its second closing round, with
+the same placement otherwise, and figures that name top-a0-reset3 were not measured again on it. The
 release backlog of design review R37 is open (see Back-pressure).
 
 Outline and pins
@@ -111,7 +112,7 @@ budget.
      - the bump points
      - 1.065% (7.46 mV, VSS), VDD 0.948%
      - 1.087% (7.61 mV, VSS), VDD 0.968%
-     - sign-offs of run top-a0-reset3
+     - sign-offs of run top-a0-reset4
    * - ``rsc_slice``
      - 0.6%
      - the slice's M6 straps
@@ -129,22 +130,22 @@ Clocks
 
 Flat timing of both levels measures the clock from the engine's ``clk`` pin to each of its 30,173 registers on
 ``clk``, memories included, at the slow and the fast corner. ``make top-flat-timing`` gave these figures on the
-sign-off folders of run top-a0-reset3 (top) and run clean-signoff3 (slice).
+sign-off folders of run top-a0-reset4 (top) and run clean-signoff3 (slice).
 
 .. table:: ``clk`` insertion and skew, flat
 
    ===================================  ========  ========  ========  ========  ======
    Figure (ps)                          A0 slow   A0 fast   B0 slow   B0 fast   Limit
    ===================================  ========  ========  ========  ========  ======
-   latest register (insertion delay)    538.0     382.6     538.7     382.6     595
-   earliest register                    450.1     264.7     450.2     264.7
-   skew                                 87.9      117.9     88.5      117.9     100
+   latest register (insertion delay)    538.0     382.6     539.0     382.6     595
+   earliest register                    450.1     288.8     450.3     288.9
+   skew                                 87.9      93.8      88.7      93.7      100
    ===================================  ========  ========  ========  ========  ======
 
-The fast corner's skew is over the limit at both revisions, and this is open. Its earliest pins are the write and
-read clocks of FIFO memory 0 (``u_fifo0.u_mem``, 264.7 and 281.2 ps), which their clock gates drive with no tree of
-their own, about 25 ps ahead of the earliest top register (289.3 ps); its latest are slice 0's registers behind
-the slice pin that the longest trunk wire reaches. Without the two memory pins the skew would be about 94 ps.
+The fast corner keeps 6.2 ps of the limit at A0. Its latest sinks are slice 0's registers, behind the slice pin
+that the longest trunk wire reaches, and its earliest a top register. The write and read clocks of FIFO memory 0
+(``u_fifo0.u_mem``), which their clock gates drive directly, reach 290.9 and 293.0 ps at the fast corner through
+buffers that the closing round put ahead of them (Plan, section Clock tree).
 
 The port budgets are taken against the mean clock arrival of the engine's registers. Balance the clock of the
 parser's and the DMA writer's interface registers to the engine's insertion delay, so that they are clocked with
@@ -152,7 +153,7 @@ that mean, because any difference comes out of the port budgets. The engine's ti
 propagated from the ``clk`` pin, so add no latency of your own for the engine's registers.
 
 The insertion delay splits between the levels as Plan, section Clock tree, gives it. At A0, from ``clk`` to the four
-slice clock pins the top takes 316.0 to 318.7 ps slow (206.2 to 232.3 ps fast) against a budget of 290 ps. From a
+slice clock pins the top takes 315.9 to 318.7 ps slow (206.2 to 232.3 ps fast) against a budget of 290 ps. From a
 slice pin to its latest register the slice takes 213.6 to 218.3 ps slow (150.2 to 151.8 ps fast) against 270 ps. The
 top's share is over its budget, but the slices' margin keeps the total 57.0 ps under the limit. B0 reads within
 1 ps of these figures, because its rounds left the tree as it was.
@@ -210,7 +211,7 @@ within its 49.95%, since it reaches the skid select without a register.
 
 In shift, ``constraints/shift_scan_enable.sdc`` frees ``scan_en``, so that its fall before a capture edge and its
 rise after it are timed at each scan flop and clock gate. Flat timing on the sign-off folders of run
-top-a0-reset3 reaches 30,286 SE pins from it, with +4,108.4 ps of setup and +7.9 ps of hold at A0 and +4,108.5 ps and
+top-a0-reset4 reaches 30,286 SE pins from it, with +4,108.2 ps of setup and +7.9 ps of hold at A0 and +4,108.2 ps and
 +8.0 ps at B0.
 
 Reset

@@ -415,7 +415,7 @@ every corner.
      - Measured, fast
    * - ``clk`` port to the slice clock pins, trunk and branches
      - 290 ps
-     - 316.0 to 318.7 ps
+     - 315.9 to 318.7 ps
      - 206.2 to 232.3 ps
    * - slice clock pin to its latest flop or memory, root clock gate included
      - 270 ps
@@ -432,19 +432,19 @@ every corner.
    * - skew, flat
      - 100 ps
      - 87.9 ps
-     - 117.9 ps, over the limit
+     - 93.8 ps
 
-The measured columns are the A0 flat timing of run top-a0-reset3 with the slice of run clean-signoff3
-(``scripts/flat_timing.tcl`` on the sign-off folders of both levels). B0 reads the same within 1 ps (538.7 ps and
-88.5 ps slow, 382.6 ps and 117.9 ps fast), because its rounds leave the clock tree as it is. The top's share is 26 to
+The measured columns are the A0 flat timing of run top-a0-reset4 with the slice of run clean-signoff3
+(``scripts/flat_timing.tcl`` on the sign-off folders of both levels). B0 reads the same within 1 ps (539.0 ps and
+88.7 ps slow, 382.6 ps and 93.7 ps fast), because its rounds leave the clock tree as it is. The top's share is 26 to
 29 ps over its budget. The trunk runs about 250 um from the die centre to the outer slices on long wires, and the
 closing round places the four slice pins within 3 ps of each other at the slow corner and centres the band roots on
 the slices' windows, instead of making each pin as early as it can be. The slices stay 52 to 56 ps under their own
-budget, so the flat insertion keeps 57.0 ps of margin at the slow corner. Skew is the tighter limit, and at the fast
-corner it is over: the slice pins spread over 26 ps there (slice 0's branch is the longest wire, and wires keep
-their delay while buffers speed up), the slices' own sinks over about 80 ps, and the clock pins of FIFO memory 0,
-which their clock gates drive with no tree below, come about 25 ps ahead of every top register. This is open; the
-closing round's fast-corner step moves whole band roots and cannot delay one gate's output.
+budget, so the flat insertion keeps 57.0 ps of margin at the slow corner. Skew is the tighter limit, at the fast
+corner above all: the slice pins spread over 26 ps there (slice 0's branch is the longest wire, and wires keep
+their delay while buffers speed up), and the slices' own sinks over about 80 ps. The clock pins of FIFO memory 0,
+which their clock gates drive with no tree below, would come about 25 ps ahead of every top register, so the second
+closing round delays such memory pins (below), and the fast corner keeps 6.2 ps of margin.
 
 The top tree starts with a trunk buffer placed by script at the die centre, which falls in the channel between
 ``u_slice1`` and ``u_slice2``. A branch buffer sits 2 um north of each slice's clock pin, and one branch feeds
@@ -459,7 +459,12 @@ of late arrivals on the extraction rather than means (``eco/clock_window.tcl``):
 and each band root is centred on the slices' windows at the slow corner (run top-a0-close3). The slices are reached
 over long trunk wires, whose delay the corners share, and the bands over buffers, which speed up at the fast corner,
 so a second round lifts the band roots there to within the skew of the slices' latest sinks, as long as the slow
-corner stays within it too (run top-a0-close4: 85.1 ps slow, 94.1 ps fast, flat).
+corner stays within it too (run top-a0-close4: 85.1 ps slow, 94.1 ps fast, flat). That step moves whole roots. A
+memory clock pin that its clock gate drives directly arrives a leaf buffer's delay ahead of the registers below the
+same root, so the second round then puts BUFx4 buffers ahead of each memory clock pin that arrives below the step's
+fast-corner floor, one at a time, until it reaches it (``eco/memory_clocks.tcl``). On run top-a0-reset4 that took
+three buffers ahead of FIFO memory 0's write clock and two ahead of its read clock (264.3 and 280.8 ps to 290.2 and
+292.2 ps fast, on the round's estimate).
 
 The memories' 50 ps input hold (55 ps derated) at FF against the launch of a scan flop costs about 1,300 hold
 buffers per slice if it is met by buffers alone (estimate). Clocking the memories slightly

@@ -193,6 +193,55 @@ The leaf moves of this run touched neither these clock gates nor the slices' bra
 of the first round's clock step as in run top-a0-reset2, but flat timing never ran on that run, so whether it read
 the same is not known.
 
+The second closing round now puts buffers ahead of the memory clock pins that arrive below its fast-corner floor
+(``eco/memory_clocks.tcl``, commit ``c34f760``), after the round's clock step and before its repairs: a BUFx4 at the
+pin, then another ahead of it, until the pin reaches the floor, with none where the pin's slow arrival plus 30 ps
+would pass the latest sink at the slow corner. A trial on the signed-off database of this run, in a scratch session,
+found that a first buffer takes the memory pin's load off the clock gate and makes the pin earlier (5.7 ps fast,
+25.9 ps slow), and each further one adds 14.7 ps fast and 25.4 ps slow, with 39.3 ps of slew at the pin at the
+typical corner. Sourced on the first round's extraction in a scratch session with both corners loaded, it added
+three buffers ahead of ``wclk`` (264.6 to 291.6 ps fast) and two ahead of ``rclk`` (281.0 to 292.8 ps), and with
+``ECO_CLOCK_FLOOR`` unset it stopped as it must (``eco: the memory clock step needs ECO_CLOCK_FLOOR``, exit 1).
+
+Run top-a0-reset4
+-----------------
+
+``make stage-top-close`` at ``c21bf1f`` ran from 10:24 to 11:46 UTC (82 min), then three lanes at 8 threads for
+the B0 round and each sign-off and 4 for the checks and flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - top-close, round 1
+     - as in run top-a0-reset3: the same five leaf buffers moved, 83 cells added, 2 resized, 5 moved (0.44% of
+       20,433), 321 router violations and one repair pass to 0; extracted: setup +11.3 ps, hold +4.4 ps (fast)
+   * - top-close, round 2
+     - the clock step as before (its buffer ahead of the south gated root taken out again at 544.2 ps against
+       541.8 ps); three slice output buffers; the memory clock step: floor 288.1 ps fast (earliest register
+       288.9 ps), three buffers ahead of ``u_fifo0.u_mem/wclk`` (264.3 to 290.2 ps fast, 483.2 ps slow) and two
+       ahead of ``rclk`` (280.8 to 292.2 ps fast, 476.2 ps slow), the four other memory pins left at 292.7 to
+       315.4 ps; 13 cells added (the five, the three, 4 hold buffers and one clock step buffer), 22 resized, 1 moved
+       (0.18% of 20,510); setup +40.8 ps on its estimate, hold +10.0 ps; routed to 0 violations without a repair pass
+   * - top-b0 (34 min)
+     - from -4.7 ps (1 endpoint) at 1111 ps: 30 resized, 3 moved (0.16% of 20,522), setup +41.7 ps, hold +10.0 ps
+       on its estimate; routed to 0 violations
+   * - run-top-a0 (52 min)
+     - SIGNOFF PASS rsc_top-a0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record. Setup +33.3 ps,
+       hold +6.7 ps at 1149 ps; clock slew at the typical corner 51.9 ps (limit 60); IR drop 1.065% (VSS), VDD
+       0.948%; 190.97 mW on the workload; the DRC deck on 313 of 1,564 windows; mutants 28 of 30, 18 of 20 in
+       control logic
+   * - flat-a0 (9 min)
+     - pass: functional setup +6.1 ps and hold +6.7 ps, shift setup +4,108.2 ps and hold +7.5 ps (``scan_en``
+       +4,108.2 ps and +7.9 ps at 30,286 SE pins), no slew miss; slow insertion 538.0 ps and skew 87.9 ps, fast
+       insertion 382.6 ps and skew 93.8 ps (limit 100)
+
+Flat timing on the new sign-off folders reads FIFO memory 0's ``wclk`` at 290.9 ps and ``rclk`` at 293.0 ps at the
+fast corner (483.8 and 477.3 ps slow), with 31 ps of slew there instead of 63 ps (a scratch session on the sign-off
+folder of rsc_top-a0). The earliest sink at the fast corner is now a top register at 288.8 ps, and the latest is
+still slice 0's, at 382.6 ps.
+
 Bench
 -----
 

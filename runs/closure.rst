@@ -8,12 +8,14 @@ named here have their own records in this folder.
 How the levels were closed
 --------------------------
 
-At commit ``ed79c01`` (run top-a0-reset3, with the registered reset ports of ``461e590``) the top is signed off at A0
-(setup +31.5 ps, hold +6.7 ps) and B0 (+42.0 ps, +6.9 ps, 0.19% of cells touched), the slice at both revisions
-(run clean-signoff3), and the project's checks pass, but flat timing fails at both revisions on the fast corner's
-clock skew, 117.9 ps against 100 ps. The first full sign-off of that top's predecessor, run top-a0-reset2, failed
-sign-off's clock slew at the typical corner (69.4 ps against 60 ps on 15 registers of one leaf 47 um from its
-buffer); the first closing round now moves such leaf buffers onto their registers (``eco/clock_leaves.tcl``). The
+At commit ``c21bf1f`` (run top-a0-reset4, with the registered reset ports of ``461e590``) the top is signed off at
+A0 (setup +33.3 ps, hold +6.7 ps) and B0 (+42.3 ps, +6.8 ps, 0.16% of cells touched), the slice at both revisions
+(run clean-signoff3), and flat timing passes at both revisions (fast-corner skew 93.8 and 93.7 ps). The first full
+sign-off of that top's predecessor, run top-a0-reset2, failed sign-off's clock slew at the typical corner (69.4 ps
+against 60 ps on 15 registers of one leaf 47 um from its buffer); the first closing round now moves such leaf
+buffers onto their registers (``eco/clock_leaves.tcl``). The next, run top-a0-reset3, signed off but failed flat
+timing on 117.9 ps of fast-corner skew from FIFO memory 0's clock pins, which their clock gates drive directly; the
+second closing round now delays such memory pins up to its fast-corner floor (``eco/memory_clocks.tcl``). The
 account below is that of the earlier top, before the reset ports changed.
 
 At commit ``4372922`` both levels were signed off at A0 and at B0, and flat timing passed at both. ``make signoff``
@@ -154,17 +156,16 @@ Known weaknesses
   exactly. The bound's other points and mixes rest on the derivation in the interface specification.
 - The tail of ``eco/route_repair.tcl`` repeats that of ``eco/timing_round.tcl``. Merging them changes inputs of the
   top's closing and B0 stages, so it waits for a rebuild that has another reason.
-- Flat timing fails at A0 and B0 on the fast corner's skew (117.9 ps, limit 100 ps; run top-a0-reset3). FIFO memory
-  0's write and read clock pins hang straight on their clock gates, with no tree below, and arrive about 25 ps ahead
-  of every top register at the fast corner; slice 0's pin, at the end of the longest trunk wire, is 26 ps later than
-  slice 2's there. The second closing round's fast-corner step lifts whole band roots within a slow-corner ceiling and
-  gave up (a buffer ahead of the south gated root ended its latest sink at 544.2 ps against 541.8 ps). A mend needs a
-  delay ahead of those memory pins, or a tree below their gates, and the closing rounds and everything after them run
-  again; it was not started in the session that found it. The clock step's own tools (``eco_clock::add_before``,
-  which already places a buffer beside a macro pin) sit in ``eco/clock_window.tcl``, an input of the slice's stages
-  too, so a step there reruns the slice's closing and B0 stages; a step of the top's own (as ``eco/clock_leaves.tcl``
-  is) or a tree below the gates at clock tree synthesis (``flow/rsc_top/post_cts.tcl``, from top-cts on) does not.
-  Whether run top-a0-reset2 read the same is not known, as flat timing never ran on it.
+- The fast corner's flat skew keeps 6.2 ps of its 100 ps at A0 (run top-a0-reset4). Its latest sinks are slice
+  0's registers, behind the slice pin at the end of the longest trunk wire, 26 ps later than slice 2's there; the
+  second closing round's fast-corner step lifts whole band roots within a slow-corner ceiling and gave up on the
+  south gated root (544.2 ps against 541.8 ps). The memory clock step (``eco/memory_clocks.tcl``) reaches its floor
+  in steps of about 15 ps at the fast corner, so a pin may end up to 4 ps (half the clock step's tolerance of 8 ps)
+  under it or most of a step over it; its 30 ps bound on a buffer's slow-corner step and its trial figures come from
+  one top. Its stop on a missing floor variable was seen to fail in a scratch session; its stop at the slow ceiling
+  was not exercised, since no pin came near it (483.2 ps against 536.5 ps). Like the leaf step, it mends after
+  routing what clock tree synthesis left; a buffer below each memory's clock gate at the tree's build
+  (``flow/rsc_top/post_cts.tcl``) would be the general place, and would rerun the top from its tree on.
 - Nothing before sign-off measures clock slew at the typical corner: the flow's repairs and the rounds hold clock
   nets to the Liberty limit only, and the 60 ps limit was first met in sign-off (run top-a0-reset2).
 - The clock pins of the south band's clock gates read up to 159.4 ps of slew at the typical corner (the net

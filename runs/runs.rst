@@ -305,6 +305,17 @@ table.
      - 15,816 (sign-off), 20,516 (B0)
      - not read
      - Clean sign-off 3
+   * - top-a0-reset4
+     - rsc_top
+     - closing rounds again with the memory clock step of ``c34f760``, B0 round, SIGNOFF PASS rsc_top-a0 and rsc_top-b0; flat timing passes (fast skew 93.8 ps A0, 93.7 ps B0)
+     - +33.3 (A0 sign-off), +42.3 (B0 sign-off)
+     - 0
+     - +6.7 (A0), +6.8 (B0)
+     - 0
+     - 0 router violations after each round (round 1 after one repair pass); sign-off DRC and LVS pass
+     - 15,816 (sign-off), 20,522 (B0)
+     - not read
+     - Clean sign-off 3
    * - top-a0-rebuild1
      - rsc_top
      - final (base), closing round stopped in its route

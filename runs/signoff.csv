@@ -48,19 +48,19 @@ rsc_top-a0,bench_inorder_latency_cycles,12
 rsc_top-a0,bench_segments_per_cycle,1
 rsc_top-a0,bench_workload_end_ns,16583.5
 rsc_top-a0,bench_workload_start_ns,497.5
-rsc_top-a0,cell_area_um2,3428.65
+rsc_top-a0,cell_area_um2,3429.23
 rsc_top-a0,core_area_um2,148227
 rsc_top-a0,die_area_um2,150155
 rsc_top-a0,excepted_endpoints,52
 rsc_top-a0,exceptions,10
-rsc_top-a0,hold_slack_ns,0.006748
+rsc_top-a0,hold_slack_ns,0.006687
 rsc_top-a0,max_delays_ns,11.149
 rsc_top-a0,period_ns,1.149
-rsc_top-a0,power_mw,190.958
-rsc_top-a0,setup_slack_ns,0.031524
+rsc_top-a0,power_mw,190.969
+rsc_top-a0,setup_slack_ns,0.033328
 rsc_top-a0,synth_cells,15816
 rsc_top-a0,timed_endpoints,26542
-rsc_top-a0,wire_length_um,293055
+rsc_top-a0,wire_length_um,293076
 rsc_top-b0,bench_backlog_stall_cycles,124
 rsc_top-b0,bench_cycles,14584
 rsc_top-b0,bench_idle_end_ns,7750
@@ -69,17 +69,17 @@ rsc_top-b0,bench_inorder_latency_cycles,12
 rsc_top-b0,bench_segments_per_cycle,1
 rsc_top-b0,bench_workload_end_ns,16583.5
 rsc_top-b0,bench_workload_start_ns,497.5
-rsc_top-b0,cell_area_um2,3428.81
+rsc_top-b0,cell_area_um2,3429.36
 rsc_top-b0,core_area_um2,148227
 rsc_top-b0,die_area_um2,150155
-rsc_top-b0,eco_touched_pct,0.190096
+rsc_top-b0,eco_touched_pct,0.160803
 rsc_top-b0,excepted_endpoints,52
 rsc_top-b0,exceptions,10
-rsc_top-b0,hold_slack_ns,0.006873
+rsc_top-b0,hold_slack_ns,0.006832
 rsc_top-b0,max_delays_ns,11.111
 rsc_top-b0,period_ns,1.111
-rsc_top-b0,power_mw,194.937
-rsc_top-b0,setup_slack_ns,0.041972
+rsc_top-b0,power_mw,194.948
+rsc_top-b0,setup_slack_ns,0.042342
 rsc_top-b0,synth_cells,15816
 rsc_top-b0,timed_endpoints,26542
-rsc_top-b0,wire_length_um,293059
+rsc_top-b0,wire_length_um,293082

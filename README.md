@@ -7,21 +7,21 @@ four hardened slices, and merges their words into one 128-bit stream to the DMA 
 the output FIFO and the reference tick. It is built in ASAP7 at 870 MHz (A0) and raised to 900 MHz (B0) by timing
 ECO on the frozen A0 databases.
 
-<img src="runs/top-a0-reset3-routed.png" width="640" alt="Closed A0 top with its four slices (run top-a0-reset3)">
+<img src="runs/top-a0-reset4-routed.png" width="640" alt="Closed A0 top with its four slices (run top-a0-reset4)">
 
 ## State
 
-The figures here come from commit `ed79c01` (top, run top-a0-reset3) and `461e590` with the bench of `fbba5ca`
+The figures here come from commit `c21bf1f` (top, run top-a0-reset4) and `461e590` with the bench of `fbba5ca`
 (slice, run clean-signoff3) unless a row names an earlier run.
 
 - **Slice**: SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 (run clean-signoff3), every figure equal to
   `runs/signoff.csv`.
-- **Top**: SIGNOFF PASS rsc_top-a0 (setup +31.5 ps, hold +6.7 ps) and rsc_top-b0 (+42.0 ps, +6.9 ps, 0.19% of
-  cells touched by its round), run top-a0-reset3 (`runs/clean-signoff3.rst`). The project's checks pass at both
-  revisions (`make checks-a0`, `checks-b0`), and `make handoff` built and read back the views of both.
-- **Flat timing fails at A0 and B0**: the fast corner's clock skew over the whole engine is 117.9 ps against the
-  100 ps limit (slow 87.9 ps; setup, hold and insertion pass). The earliest pins are FIFO memory 0's clock pins,
-  fed straight from their clock gates about 25 ps ahead of every top register, and the latest slice 0's registers.
+- **Top**: SIGNOFF PASS rsc_top-a0 (setup +33.3 ps, hold +6.7 ps) and rsc_top-b0 (+42.3 ps, +6.8 ps, 0.16% of
+  cells touched by its round), run top-a0-reset4 (`runs/clean-signoff3.rst`). The project's checks (`make
+  checks-a0`, `checks-b0`) and `make handoff` passed on the previous top, run top-a0-reset3, and have not yet
+  completed on this one; the rows that cite checks below give that run's figures.
+- **Flat timing** through the slices passes at A0 and B0 in both modes: clock skew 87.9 and 93.8 ps at the slow
+  and fast corners at A0 (limit 100 ps), 88.7 and 93.7 ps at B0.
 - **Function**: the top's bench passes 12 of 12 runs, coverage 100% of lines and branches, mutants 28 of 30 and 18
   of 20 in control logic.
 
@@ -32,9 +32,6 @@ Open:
   slice and is left for after release 1.0. It stands in `signoff/pending` as `backlog_stall`.
 - **Release 1.0** has not been run. A trial of `signoff run --release` on the A0 slice (`runs/release-trial.rst`)
   passed every check but the record of timed endpoints, which commit `c9965e8` renewed.
-- **Flat clock skew at the fast corner** (above). The closing round's fast-corner step moves whole band roots, and
-  delaying the south gated root broke its slow-corner ceiling; the memory clock gates need a delay of their own,
-  which needs the closing rounds run again. It stands in `signoff/pending` as `flat_skew_fast`.
 
 Known weaknesses are listed in `runs/closure.rst`, with the account of how the levels were closed. The integration
 notes (`doc/integration.rst`) give what the chip needs.
@@ -43,11 +40,11 @@ notes (`doc/integration.rst`) give what the chip needs.
 
 | Target | Specification | A0 (1149 ps) | B0 (1111 ps) | Run |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV | no negative slack | slice +6.1 ps, top +31.5 ps | slice +33.9 ps, top +42.0 ps | sign-off of each level (slice: clean-signoff3; top: top-a0-reset3) |
-| Hold, FF | no negative slack | slice +8.1 ps, top +6.7 ps | slice +10.0 ps, top +6.9 ps | as above |
-| Flat timing through the slices | no negative slack, in both modes | func +6.1 / +6.7 ps, shift +4,108.4 / +7.5 ps | func +20.4 / +6.7 ps, shift +4,108.5 / +7.6 ps | flat-a0, flat-b0 of top-a0-reset3 |
-| `scan_en` in shift | timed with its port budget | +4,108.4 ps setup, +7.9 ps hold at 30,286 SE pins | | flat-a0 of top-a0-reset3 |
-| Clock skew and insertion, flat | at most 100 ps and 595 ps | **open**: 87.9 ps slow, 117.9 ps fast; 538.0 ps | **open**: 88.5 ps, 117.9 ps; 538.7 ps | flat-a0, flat-b0 of top-a0-reset3 |
+| Setup, SS 0.63 V 100 C, 5% OCV | no negative slack | slice +6.1 ps, top +33.3 ps | slice +33.9 ps, top +42.3 ps | sign-off of each level (slice: clean-signoff3; top: top-a0-reset4) |
+| Hold, FF | no negative slack | slice +8.1 ps, top +6.7 ps | slice +10.0 ps, top +6.8 ps | as above |
+| Flat timing through the slices | no negative slack, in both modes | func +6.1 / +6.7 ps, shift +4,108.2 / +7.5 ps | func +19.9 / +6.6 ps, shift +4,108.2 / +7.6 ps | flat-a0, flat-b0 of top-a0-reset4 |
+| `scan_en` in shift | timed with its port budget | +4,108.2 ps setup, +7.9 ps hold at 30,286 SE pins | +4,108.2 ps, +8.0 ps | flat-a0, flat-b0 of top-a0-reset4 |
+| Clock skew and insertion, flat | at most 100 ps and 595 ps | 87.9 ps slow, 93.8 ps fast; 538.0 ps | 88.7 ps, 93.7 ps; 539.0 ps | flat-a0, flat-b0 of top-a0-reset4 |
 | Throughput | 1 segment per cycle | 1.0 | 1.0 | bench run `workload` |
 | In-order latency | at most 13 cycles | 12 cycles | 12 cycles | bench run `latency` |
 | Release backlog | each slice accepts a segment every cycle | **open**: `in_ready` low 124 of 300 cycles after a release of 144 words | same | bench run `exhaust` |
@@ -61,8 +58,8 @@ notes (`doc/integration.rst`) give what the chip needs.
 | Floorplan | four slices in a row, channels at most 12 um | 11.23 um channels; policy memories north, FIFO south; pins on their sides | same | `make check-floorplan-top` |
 | Layers | slices M1 to M6, top M1 to M7, M8 and M9 power | pass | pass, M8 and M9 frozen | sign-off, `make check-floorplan-top` |
 | Slice utilization | 52% | 52.2% placed | | slice-a0-route4 |
-| ECO rounds | at most 4% of instances per level, frozen design | | slice 1.28%, top 0.19%; macros and grid unchanged, largest step 1.35 um in the slice | rsc_slice-b0, rsc_top-b0, runs/b0-rounds.rst |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of mutants, 70% of control | 12 of 12 runs; 100% of lines and branches at both levels; slice 29 of 30 and 20 of 20, top 28 of 30 and 18 of 20; each survivor decided by an own check (one proved harmless, one killed by `make check-root-gate`, two change the words within the interface's freedom) | same RTL | sign-off of clean-signoff3 (slice) and top-a0-reset3 (top), runs/mutants-survivors.rst |
+| ECO rounds | at most 4% of instances per level, frozen design | | slice 1.28%, top 0.16%; macros and grid unchanged, largest step 1.35 um in the slice | rsc_slice-b0, rsc_top-b0, runs/b0-rounds.rst |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of mutants, 70% of control | 12 of 12 runs; 100% of lines and branches at both levels; slice 29 of 30 and 20 of 20, top 28 of 30 and 18 of 20; each survivor decided by an own check (one proved harmless, one killed by `make check-root-gate`, two change the words within the interface's freedom) | same RTL | sign-off of clean-signoff3 (slice) and top-a0-reset4 (top), runs/mutants-survivors.rst |
 | Cells | slice about 46,000, top about 16,000 (both corrected) | slice 45,203 synthesized, 46,878 routed; top 15,816 synthesized, 20,516 routed | | sign-off figures, closing round |
 
 ## Building
