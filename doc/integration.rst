@@ -21,12 +21,11 @@ power grid and clock tree are the same in both, so one footprint serves either r
    ``rsc_top``            B0        +42.3 ps    +6.8 ps     SIGNOFF PASS rsc_top-b0, run top-a0-reset4
    =====================  ========  ==========  ==========  =============================================
 
-Each level is signed off at both revisions, and flat timing of the engine passes at both (see Clocks). Figures of
-the top below that name a run before top-a0-reset3 (clean-signoff1, clean-signoff2 or an earlier top-a0 or top-b0
-run) were read on the top with the earlier reset ports, which is not delivered, and stand where the new top's runs
-did not measure them again. Run top-a0-reset4 differs from run top-a0-reset3 only by its second closing round, with
-the same placement otherwise, and figures that name top-a0-reset3 were not measured again on it. The
-release backlog of design review R37 is open (see Back-pressure).
+Each level is signed off at both revisions, and flat timing of the engine passes at both (see Clocks). Figures of the
+top below that name a run before top-a0-reset3 (clean-signoff1, clean-signoff2 or an earlier top-a0 or top-b0 run)
+were read on the top with the earlier reset ports, which is not delivered, and stand where the new top's runs did not
+measure them again. Run top-a0-reset4 repeats run top-a0-reset3 up to its second closing round, and figures that name
+top-a0-reset3 were not measured again on it. The release backlog of design review R37 is open (see Back-pressure).
 
 Outline and pins
 ----------------
@@ -231,7 +230,7 @@ To bring an engine up:
 #. Release both, in either order.
 #. Wait for ``in_ready``. It rises after the fifth ``clk`` edge that follows the release of ``rst_n``, so the first
    record can be taken on the sixth. The specification allows 8 cycles. The bench measured 5 after each core reset
-   of its ``core_reset`` run (rsc_top-a0 sign-off of run top-a0-reset3).
+   of its ``core_reset`` run (rsc_top-a0 sign-off of run top-a0-reset4).
 #. Write the policy of each flow that is to be coalesced. A flow whose policy row is unwritten passes uncoalesced.
 
 The first tick comes 100 ``ref_clk`` cycles after ``ref_rst_n`` is released. Each reset may also be asserted alone
@@ -294,7 +293,7 @@ Scan
 
 The engine has 36 scan chains. The kit's scan flops have only an inverted output, so each stage inverts, and a chain
 of even length is non-inverting end to end. The lengths and polarities come from ``make check-scan-slice`` and
-``make check-scan-top`` on the routed databases (checks of run top-a0-reset3).
+``make check-scan-top`` on the routed databases (checks of run top-a0-reset4).
 
 .. table:: Chains
 
@@ -322,7 +321,7 @@ To shift:
 #. Lower ``scan_en`` before a capture edge. In a capture cycle, pulse one domain at a time, because the crossing from
    ``ref_clk`` into ``clk`` is timed without a hold check.
 
-Only shift has been simulated (the scan check of run top-a0-reset3), and no capture pattern has been run. Hold
+Only shift has been simulated (the scan check of run top-a0-reset4), and no capture pattern has been run. Hold
 ``scan_en`` low in functional mode, because it opens every clock gate and switches each flop to its scan input.
 
 Hand-off views
@@ -399,10 +398,10 @@ What is an estimate
   each way at every corner, so timing through them is an estimate.
 * The kit ships no layout for the memories. They stream as empty cells, and DRC and LVS take them as black boxes at
   their LEF pins. The kit has no LVS deck either, so LVS traces the metal and vias to the cells' pins and extracts no
-  device. The top's DRC deck ran on 313 of the die's 1,564 windows (rsc_top-a0 sign-off, run top-a0-reset3).
-* The idle power, 3.2% of the sustained workload (standard cells 2.1714 of 67.3657 mW at A0, checks of run
-  top-a0-reset3), counts the standard cells alone. The memories' own idle power is not in it, and the loads of their pins come from
-  the typical-only models. Each power figure that includes the memories, and the IR drop with its 2 mW a memory, is
-  an estimate.
+  device. The top's DRC deck ran on 313 of the die's 1,564 windows (rsc_top-a0 sign-off, run top-a0-reset4).
+* The idle power, 3.2% of the sustained workload (standard cells 2.1714 of 67.3762 mW at A0, checks of run
+  top-a0-reset4), counts the standard cells alone. The memories' own idle power is not in it, and the loads of their
+  pins come from the typical-only models. Each power figure that includes the memories, and the IR drop with its
+  2 mW a memory, is an estimate.
 * The kit's extraction rules hold one RC model. The flow and the sign-off extract every corner with it, so the slow,
   typical and fast SPEF are one extraction and the corners differ in their cells alone.

@@ -8,8 +8,8 @@ The lists themselves are in ``runs/b0-rounds/``: one CSV of endpoints and one su
 per round.
 
 The slice's figures come from the databases of run clean-signoff1 (commit ``2994794``), read with the scripts of
-this record on the tree of commit ``f07e1e9``; the top's from the databases of run top-a0-reset3 (A0 top closed at
-commit ``ed79c01``, B0 round on it), read with ``make rounds-top`` at that commit::
+this record on the tree of commit ``f07e1e9``; the top's from the databases of run top-a0-reset4 (A0 top closed at
+commit ``c21bf1f``, B0 round on it), read with ``make rounds-top`` at commit ``52fad8d``::
 
    make rounds-slice1 THREADS=4 ROUNDS_WORK=build/dev/rounds
    make rounds-slice2 THREADS=4 ROUNDS_WORK=build/dev/rounds
@@ -113,15 +113,15 @@ Results
      - 81
      - 600 of 46,878: 1.28% (519 instances, 1.11%)
    * - Top round
-     - 4, 0
-     - -6.5, +41.5
+     - 1, 0
+     - -4.7, +41.1
      - +10.0, +10.0
-     - 66, 0 (40 ps)
-     - 7
-     - 29
+     - 62, 0 (40 ps)
+     - 6
+     - 24
      - 0
      - 3
-     - 39 of 20,516: 0.19% (36 instances, 0.18%)
+     - 33 of 20,522: 0.16% (30 instances, 0.15%)
 
 No hold endpoint fails at the fast corner before or after any round, so every hold list is empty. No round removed
 a cell or added anything but buffers (``BUFx2_ASAP7_75t_R`` in every case, hold buffers of the repair).
@@ -277,11 +277,11 @@ Top round
 ---------
 
 The top's round starts from the closed A0 top (``build/rsc_top/results/asap7/rsc_top/a0``) with the B0 slice's views,
-and works to a 40 ps setup margin, since flat timing reads the port paths worse than the top alone. At 1111 ps, 4
-endpoints fail (TNS -9.2 ps in the round's own report): ``u_steer.stage_written``, two write-data pins of the FIFO
-memory ``u_fifo0.u_mem`` and the enable of the clock gate ``_25919_`` (``ICGx1_ASAP7_75t_L``). After the round every
-one of them passes with 60.3 to 73.3 ps, and no endpoint is left under 40 ps of the 66 that were. The 29 Vt swaps
-all go from RVT to LVT, since the top uses no SLVT.
+and works to a 40 ps setup margin, since flat timing reads the port paths worse than the top alone. At 1111 ps, one
+endpoint fails (TNS -4.7 ps in the round's own report): ``u_steer.stage_written``. After the round it passes with
+62.6 ps, and no endpoint is left under 40 ps of the 62 that were. The write-data pins of the FIFO memory
+``u_fifo0.u_mem``, which failed on the top before the memory clock step, now start above zero, since the step
+clocks that memory later. The 24 Vt swaps all go from RVT to LVT, since the top uses no SLVT.
 
 .. list-table::
    :header-rows: 1
@@ -291,38 +291,38 @@ all go from RVT to LVT, since the top uses no SLVT.
      - After the round
      - Slack (ps)
    * - ``u_steer.stage_written$_DFFE_PP_/D``
-     - -6.5
+     - -4.7
      - ``u_out_fifo.read_addr[6]$_SDFF_PN0_/D``
-     - +41.5
-   * - ``u_fifo0.u_mem/wdata_in[62]``
-     - -1.0
-     - ``u_fifo0.u_mem/wdata_in[55]``
-     - +42.0
+     - +41.1
    * - ``_25919_/ENA``
-     - -0.9
-     - ``u_fifo0.u_mem/wdata_in[60]``
-     - +43.1
-   * - ``u_fifo0.u_mem/wdata_in[57]``
-     - -0.7
-     - ``u_fifo0.u_mem/wdata_in[45]``
-     - +44.8
+     - +1.1
+     - ``scan_out[34]``
+     - +48.2
    * - ``_25916_/ENA``
-     - +0.4
+     - +2.4
      - ``u_fifo0.u_read_gate.u_icg/ENA``
-     - +45.9
+     - +54.4
+   * - ``_25834_/ENA``
+     - +3.6
+     - ``u_out_fifo.count[4]$_SDFF_PN0_/D``
+     - +55.9
+   * - ``_25832_/ENA``
+     - +4.0
+     - ``_25846_/ENA``
+     - +56.6
 
 The list is ``runs/b0-rounds/top-round-endpoints.csv``, made by ``make rounds-top``; the full ten of each side are
-in ``runs/b0-rounds/top-round-summary.txt``. The worst setup slack after the round, +41.5 ps, is read with this
-record's setup; the round's own report reads +41.6 ps, and the top's B0 sign-off figure is in the README.
+in ``runs/b0-rounds/top-round-summary.txt``. The worst setup slack after the round, +41.1 ps, is read with this
+record's setup; the round's own report reads +41.7 ps, and the top's B0 sign-off figure is in the README.
 
 Frozen figures, top
 -------------------
 
-The frozen check of ``make checks-b0`` on the same databases (run top-a0-reset3)::
+The frozen check of ``make checks-b0`` on the same databases (run top-a0-reset4)::
 
    frozen_check: rsc_top round 1, a0/6_final.odb to b0/6_final.odb
    ok   macros: 8 (2 fakeram7_256x32, 2 fakeregfile_128x64, 4 rsc_slice) in the same place and orientation
-   ok   cells: 31724 of 31724 in both, 0 added, 0 gone, 3 moved, largest step 0.540 um (_19293_, 0.216 um in x and 0.540 um in y), within the round's bound of 5 um
+   ok   cells: 31730 of 31730 in both, 0 added, 0 gone, 3 moved, largest step 0.540 um (_19293_, 0.216 um in x and 0.540 um in y), within the round's bound of 5 um
    frozen_check: PASS rsc_top, macros and grid unchanged, every cell within 5 um in 1 round
 
 The grid keeps every shape on its 17 layers. The top's B0 sign-off configuration also holds M8, M9 and the cuts V7
@@ -333,11 +333,12 @@ What was not checked
 --------------------
 
 - Only the functional mode is listed. The rounds' own reports time the shift mode, with at least 3,146.4 ps of
-  setup and 11.4 ps of hold on the frozen and final databases of both levels; this script does not read it.
+  setup and 28.1 ps of hold on the slice's frozen and final databases and 4,220.2 ps and 9.6 ps on the top's (run
+  top-a0-reset4); this script does not read it.
 - The typical corner is not timed. Setup is read at the slow corner and hold at the fast corner only.
 - The slacks are OpenSTA's on the flow's extraction. Sign-off times the final databases with its own setup and reads
-  the top's B0 setup at +42.0 ps, 0.4 ps better than the round's report (+41.6 ps) and 0.5 ps better than this
-  record (+41.5 ps).
+  the top's B0 setup at +42.3 ps, 0.6 ps better than the round's report (+41.7 ps) and 1.2 ps better than this
+  record (+41.1 ps).
 - The A0 top was not timed at 1111 ps with the A0 slice's views, so how much of the top's B0 closure came from the
   slice's rounds rather than its own is not recorded.
 - The margin counts compare each round against its own setup margin (25 ps, 40 ps and 40 ps). They are not a

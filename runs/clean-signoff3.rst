@@ -236,6 +236,17 @@ the B0 round and each sign-off and 4 for the checks and flat timing.
      - pass: functional setup +6.1 ps and hold +6.7 ps, shift setup +4,108.2 ps and hold +7.5 ps (``scan_en``
        +4,108.2 ps and +7.9 ps at 30,286 SE pins), no slew miss; slow insertion 538.0 ps and skew 87.9 ps, fast
        insertion 382.6 ps and skew 93.8 ps (limit 100)
+   * - run-top-b0 (48 min)
+     - SIGNOFF PASS rsc_top-b0: 30 passed; not applicable: antenna, rebuilt, faults, record. Setup +42.3 ps, hold
+       +6.8 ps at 1111 ps; 0.16% of cells touched; frozen: logic, ports, clock tree, pins, pin order, outline and
+       M8, M9, V7, V8 unchanged; clock slew 51.9 ps; IR drop 1.087% (VSS), VDD 0.968%; 194.95 mW
+   * - flat-b0 (9 min)
+     - pass: functional setup +19.9 ps and hold +6.6 ps, shift +4,108.2 ps and +7.6 ps (``scan_en`` +4,108.2 ps
+       and +8.0 ps), no slew miss; slow insertion 539.0 ps and skew 88.7 ps, fast 382.6 ps and 93.7 ps
+   * - checks-a0 (94 min)
+     - pass: reset (2,016 cycles), floorplan (59 items placed, 61 routed), scan (36 chains, 30,109 flops; top chains
+       1,660, 1,660, 1,661 and 8), SLVT 0.0% of 20,522 top cells, 4,838 of 4,993 top flops gated (96.9%), idle
+       power 3.2% (2.1714 of 67.3762 mW)
 
 Flat timing on the new sign-off folders reads FIFO memory 0's ``wclk`` at 290.9 ps and ``rclk`` at 293.0 ps at the
 fast corner (483.8 and 477.3 ps slow), with 31 ps of slew there instead of 63 ps (a scratch session on the sign-off
