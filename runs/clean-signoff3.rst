@@ -247,6 +247,11 @@ the B0 round and each sign-off and 4 for the checks and flat timing.
      - pass: reset (2,016 cycles), floorplan (59 items placed, 61 routed), scan (36 chains, 30,109 flops; top chains
        1,660, 1,660, 1,661 and 8), SLVT 0.0% of 20,522 top cells, 4,838 of 4,993 top flops gated (96.9%), idle
        power 3.2% (2.1714 of 67.3762 mW)
+   * - run-slice-a0, run-slice-b0 (26 min each)
+     - SIGNOFF PASS rsc_slice-a0 (28 passed) and rsc_slice-b0 (29 passed), every figure equal to
+       ``runs/signoff.csv``; both ran again because ``signoff/pending``, an input of every sign-off stage, changed
+
+``bash .ci/run`` passed in 12 min 46 s in a fresh clone of ``52fad8d`` with an empty HOME.
 
 Flat timing on the new sign-off folders reads FIFO memory 0's ``wclk`` at 290.9 ps and ``rclk`` at 293.0 ps at the
 fast corner (483.8 and 477.3 ps slow), with 31 ps of slew there instead of 63 ps (a scratch session on the sign-off

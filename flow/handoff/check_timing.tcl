@@ -45,7 +45,46 @@ if {![llength $ports] || ![llength $cells] || $timed != [llength $cells]} {
   fail "$level.v is empty or holds cells without a timing view"
 }
 
+# Read every corner's parasitics, the slow one last
+set bare [unannotated]
+foreach corner {typical fast slow} {
+  if {[catch {read_spef $views/${level}_$corner.spef} message]} {
+    fail "${level}_$corner.spef can't be read: $message"
+    continue
+  }
+  set left [unannotated]
+  puts "check: ${level}_$corner.spef leaves $left of $bare drivers unannotated"
+  if {$left >= $bare} {
+    fail "${level}_$corner.spef annotates no driver"
+  }
+}
+
+# Read the mode's constraints alone and time them again
+read_sdc $views/${level}_$mode.sdc
+set clock [get_clocks -quiet clk]
+if {$clock eq ""} {
+  fail "${level}_$mode.sdc defines no clock clk"
+} else {
+  set period [get_property $clock period]
+  puts "check: ${level}_$mode.sdc gives clk a period of $period ps"
+  if {abs($period - $::env(HANDOFF_PERIOD_PS)) > 0.001} {
+    fail "${level}_$mode.sdc gives clk $period ps against $::env(HANDOFF_PERIOD_PS) ps"
+  }
+}
+set setup [sta::format_time [sta::worst_slack_cmd max] 3]
+set hold [sta::format_time [sta::worst_slack_cmd min] 3]
+set file [open $::env(HANDOFF_SLACK) r]
+lassign [read $file] written_setup written_hold
+close $file
+puts "check: worst setup $setup and hold $hold ps, $written_setup and $written_hold ps when written"
+if {abs($setup - $written_setup) > 0.01 || abs($hold - $written_hold) > 0.01} {
+  fail "${level}_$mode.sdc times the netlist otherwise than the constraints that it was written from"
+}
+
 # Read the level's timing views back, in the functional session
+# They are read only after the netlist is timed: read before it, they lowered the load that the timer gave the B0
+# top's output scan_out[34] by 2 fF and raised its slack from 42.3 to 45.9 ps, so that the written constraints
+# seemed to time the netlist otherwise than their source (run top-a0-reset4).
 # write_timing_model gives the supply ports as plain inputs, so the abstract's supply pins are taken as ports too.
 if {$mode eq "func"} {
   set file [open $views/$level.lef r]
@@ -91,42 +130,6 @@ if {$mode eq "func" && $level eq "rsc_slice"} {
       fail "${level}_$corner.insertion states no mean clock arrival"
     }
   }
-}
-
-# Read every corner's parasitics, the slow one last
-set bare [unannotated]
-foreach corner {typical fast slow} {
-  if {[catch {read_spef $views/${level}_$corner.spef} message]} {
-    fail "${level}_$corner.spef can't be read: $message"
-    continue
-  }
-  set left [unannotated]
-  puts "check: ${level}_$corner.spef leaves $left of $bare drivers unannotated"
-  if {$left >= $bare} {
-    fail "${level}_$corner.spef annotates no driver"
-  }
-}
-
-# Read the mode's constraints alone and time them again
-read_sdc $views/${level}_$mode.sdc
-set clock [get_clocks -quiet clk]
-if {$clock eq ""} {
-  fail "${level}_$mode.sdc defines no clock clk"
-} else {
-  set period [get_property $clock period]
-  puts "check: ${level}_$mode.sdc gives clk a period of $period ps"
-  if {abs($period - $::env(HANDOFF_PERIOD_PS)) > 0.001} {
-    fail "${level}_$mode.sdc gives clk $period ps against $::env(HANDOFF_PERIOD_PS) ps"
-  }
-}
-set setup [sta::format_time [sta::worst_slack_cmd max] 3]
-set hold [sta::format_time [sta::worst_slack_cmd min] 3]
-set file [open $::env(HANDOFF_SLACK) r]
-lassign [read $file] written_setup written_hold
-close $file
-puts "check: worst setup $setup and hold $hold ps, $written_setup and $written_hold ps when written"
-if {abs($setup - $written_setup) > 0.01 || abs($hold - $written_hold) > 0.01} {
-  fail "${level}_$mode.sdc times the netlist otherwise than the constraints that it was written from"
 }
 
 if {$failures} {
