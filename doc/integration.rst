@@ -35,7 +35,7 @@ the policy memories fill a band along the north edge, the merge and the FIFO mem
 and the reference domain and the scan logic sit at the west end. Plan, section Floorplan, derives these sizes.
 
 Positions are in um from the engine's lower-left corner. They come from the abstract that ``make handoff`` wrote on
-the build of run top-a0-reset3, which is the same file for A0 and B0.
+the build of run top-a0-reset4, which is the same file for A0 and B0.
 
 .. table:: Pins
 
@@ -67,7 +67,7 @@ Layers
 
 The engine routes signals on M1 to M7, with only M7 over the slices, whose own signals stay on M6 and below. M8 and M9
 carry the engine's power grid and no signal wire, which the top's floorplan check confirms on the A0 and B0 final
-databases of run top-a0-reset3. The B0 round keeps each shape of the A0 grid (frozen check in the run record "B0
+databases of run top-a0-reset4. The B0 round keeps each shape of the A0 grid (frozen check in the run record "B0
 rounds"). The abstract obstructs M1 to M9 over the whole outline, so route none of your signals and run none of
 your grid across the engine. On M8 and M9 you connect only the supply, at the bump sites of section Power.
 
@@ -332,8 +332,9 @@ reads the signed-off databases that ``make signoff`` leaves in the build folder 
 ``HANDOFF_OUT/REV/LEVEL/``, by default under ``build/handoff``. It first checks that every input is there, and stops
 before it writes anything if one is missing. It ends with ``HANDOFF_OUT/REV/MANIFEST.txt``, which lists each file's
 SHA-256, size and path, the git commit (marked ``-dirty`` where the working tree differs from it) and the build
-folder. On the build of run top-a0-reset3, at commit ``3c3f5b3``, both revisions together took 11 min 35 s, with
-at most 1.15 GB a process, and each gave 29 views. Views are built, never committed.
+folder. On the build of run top-a0-reset4, at commit ``df067ed``, both revisions together took 11 min 40 s and
+each gave 29 views; on that of run top-a0-reset3 they took at most 1.15 GB a process. Views are built, never
+committed.
 
 .. list-table:: Views of each level and revision
    :header-rows: 1

@@ -247,11 +247,32 @@ the B0 round and each sign-off and 4 for the checks and flat timing.
      - pass: reset (2,016 cycles), floorplan (59 items placed, 61 routed), scan (36 chains, 30,109 flops; top chains
        1,660, 1,660, 1,661 and 8), SLVT 0.0% of 20,522 top cells, 4,838 of 4,993 top flops gated (96.9%), idle
        power 3.2% (2.1714 of 67.3762 mW)
+   * - checks-b0 (82 min)
+     - pass: frozen (slice 2 rounds, top 1 round: macros and grid unchanged, 3 top cells moved at most 0.54 um),
+       floorplan (61 items), reset, scan, SLVT (slice 14.1%, top 0.0%), clock gating, idle power 3.2% (2.2578 of
+       69.7496 mW)
    * - run-slice-a0, run-slice-b0 (26 min each)
      - SIGNOFF PASS rsc_slice-a0 (28 passed) and rsc_slice-b0 (29 passed), every figure equal to
        ``runs/signoff.csv``; both ran again because ``signoff/pending``, an input of every sign-off stage, changed
 
 ``bash .ci/run`` passed in 12 min 46 s in a fresh clone of ``52fad8d`` with an empty HOME.
+
+``make handoff`` on this build first failed the B0 top's timing read-back (at ``5c60a0f``)::
+
+   check: worst setup 45.915 and hold 29.328 ps, 42.342 and 29.328 ps when written
+   check: FAIL rsc_top_func.sdc times the netlist otherwise than the constraints that it was written from
+
+The B0 top's worst setup endpoint is now the output ``scan_out[34]`` (+42.3 ps, as sign-off reads it), where it was
+an internal register on run top-a0-reset3. A scratch session that reads the written SDC with the netlist and the
+parasitics alone times it at +42.3 ps; reading the level's own Liberty views first, as the check did, lowers the
+load on that output by 2 fF and gives +45.9 ps. The check now reads those views only after it has timed the netlist
+(``flow/handoff/check_timing.tcl``, commit ``df067ed``), and ``make handoff`` at ``df067ed`` passed in 11 min 40 s:
+29 views for each revision, the written constraints timing each level as their source does (A0 top +33.328 ps,
+B0 top +42.342 ps), the stream and scan pins where run top-a0-reset3 put them, and the known note on the ``clk``
+and ``rst_n`` shapes. Run on a copy of the B0 top's views whose ``rsc_top_func.sdc`` gives ``scan_out[34]`` 40 ps
+more output delay, the reordered check fails as it must (``worst setup 2.342 ... 42.342 ps when written``, exit 1).
+That file is an input of every sign-off stage of ``make signoff``, which do not read it, so
+their keys in this build folder no longer match the tree and a later ``make signoff`` runs them again.
 
 Flat timing on the new sign-off folders reads FIFO memory 0's ``wclk`` at 290.9 ps and ``rclk`` at 293.0 ps at the
 fast corner (483.8 and 477.3 ps slow), with 31 ps of slew there instead of 63 ps (a scratch session on the sign-off

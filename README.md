@@ -14,16 +14,19 @@ ECO on the frozen A0 databases.
 The figures here come from commit `c21bf1f` (top, run top-a0-reset4) and `461e590` with the bench of `fbba5ca`
 (slice, run clean-signoff3) unless a row names an earlier run.
 
-- **Slice**: SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 (run clean-signoff3), every figure equal to
-  `runs/signoff.csv`.
+- **Slice**: SIGNOFF PASS rsc_slice-a0 and rsc_slice-b0 (run clean-signoff3, and again at `c21bf1f`), every
+  figure equal to `runs/signoff.csv`.
 - **Top**: SIGNOFF PASS rsc_top-a0 (setup +33.3 ps, hold +6.7 ps) and rsc_top-b0 (+42.3 ps, +6.8 ps, 0.16% of
-  cells touched by its round), run top-a0-reset4 (`runs/clean-signoff3.rst`). The project's checks (`make
-  checks-a0`, `checks-b0`) and `make handoff` passed on the previous top, run top-a0-reset3, and have not yet
-  completed on this one; the rows that cite checks below give that run's figures.
+  cells touched by its round), run top-a0-reset4 (`runs/clean-signoff3.rst`). The project's checks pass at both
+  revisions (`make checks-a0`, `checks-b0`), and `make handoff` built and read back the views of both (at
+  `df067ed`).
 - **Flat timing** through the slices passes at A0 and B0 in both modes: clock skew 87.9 and 93.8 ps at the slow
   and fast corners at A0 (limit 100 ps), 88.7 and 93.7 ps at B0.
 - **Function**: the top's bench passes 12 of 12 runs, coverage 100% of lines and branches, mutants 28 of 30 and 18
   of 20 in control logic.
+- **Build folder**: every stage of `make signoff` passed on the build of these runs, but commit `df067ed` changed
+  the hand-off timing check in `flow/`, which the sign-off stages count among their inputs without reading it, so a
+  later `make signoff` on that build runs the sign-offs, checks and flat timing again.
 
 Open:
 - **Release backlog** (design review R37). One slice that releases many held words keeps `in_ready` low while
@@ -48,10 +51,10 @@ notes (`doc/integration.rst`) give what the chip needs.
 | Throughput | 1 segment per cycle | 1.0 | 1.0 | bench run `workload` |
 | In-order latency | at most 13 cycles | 12 cycles | 12 cycles | bench run `latency` |
 | Release backlog | each slice accepts a segment every cycle | **open**: `in_ready` low 124 of 300 cycles after a release of 144 words | same | bench run `exhaust` |
-| SLVT share | at most 32% per level | slice 13.3%, top 0.0% | slice 14.1%, top 0.0% | `make checks-a0`, `checks-b0` (top-a0-reset3) |
-| Idle power | at most 15% of the workload | 3.2% (2.1714 of 67.3657 mW) | 3.2% (2.2576 of 69.7386 mW) | `make check-idle-power` (top-a0-reset3; split by level in runs/idle-power.rst, run clean-signoff1) |
-| Gated flops | at least 90% | slice 99.9%, top 96.9% (4,838 of 4,993) | same | `make check-gating-slice`, `check-gating-top` (checks of top-a0-reset3) |
-| Scan | 8 chains per slice, 4 at the top | slice 8 x 785 flops; top 1,660, 1,660, 1,661 and 8 | same | `make check-scan-slice`, `check-scan-top` (checks of top-a0-reset3) |
+| SLVT share | at most 32% per level | slice 13.3%, top 0.0% | slice 14.1%, top 0.0% | `make checks-a0`, `checks-b0` (top-a0-reset4) |
+| Idle power | at most 15% of the workload | 3.2% (2.1714 of 67.3762 mW) | 3.2% (2.2578 of 69.7496 mW) | `make check-idle-power` (top-a0-reset4; split by level in runs/idle-power.rst, run clean-signoff1) |
+| Gated flops | at least 90% | slice 99.9%, top 96.9% (4,838 of 4,993) | same | `make check-gating-slice`, `check-gating-top` (checks of top-a0-reset4) |
+| Scan | 8 chains per slice, 4 at the top | slice 8 x 785 flops; top 1,660, 1,660, 1,661 and 8 | same | `make check-scan-slice`, `check-scan-top` (checks of top-a0-reset4) |
 | Static IR drop | at most 2% (slice 0.6%, top 1.4%) | slice 0.42%, top 1.07% | slice 0.43%, top 1.09% | sign-off of each level (as for setup) |
 | DRC, LVS | clean | pass | pass | sign-off of each level |
 | Outline | slice at most 16,800 um2, top at most 150,200 um2, 3:1 | 16,615.4 um2; 150,155 um2 (670.8 x 223.8 um) | same | sign-off, `make check-floorplan-top` |
