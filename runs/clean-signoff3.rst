@@ -255,7 +255,8 @@ the B0 round and each sign-off and 4 for the checks and flat timing.
      - SIGNOFF PASS rsc_slice-a0 (28 passed) and rsc_slice-b0 (29 passed), every figure equal to
        ``runs/signoff.csv``; both ran again because ``signoff/pending``, an input of every sign-off stage, changed
 
-``bash .ci/run`` passed in 12 min 46 s in a fresh clone of ``52fad8d`` with an empty HOME.
+``bash .ci/run`` passed in 12 min 46 s in a fresh clone of ``52fad8d`` and in 11 min 32 s in one of ``25ae760``,
+each with an empty HOME.
 
 ``make handoff`` on this build first failed the B0 top's timing read-back (at ``5c60a0f``)::
 
