@@ -82,8 +82,8 @@ example under `/var/cache`) before a long run.
 | `make rounds` | the endpoint lists of each B0 round (`runs/b0-rounds/`) |
 | `make check-mutant-proofs`, `check-root-gate`, `check-mutant-races` | the checks of the surviving mutants (`runs/mutants-survivors.rst`) |
 
-`bash .ci/run` passed in 11 min 32 s in a fresh clone of `25ae760` with an empty HOME, beside the project's B0
-checks on the same machine.
+`bash .ci/run` passed in 11 min 32 s in a fresh clone of `25ae760` with an empty HOME, with no other run on the
+machine.
 `make -j2 signoff` takes about 6 h 20 min on 15 cores with 8 threads a stage, and up to two large jobs at once
 (a detailed route takes about 17 GB, a top's `signoff run` about 12 GB): start no third one beside it.
 
