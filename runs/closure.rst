@@ -166,8 +166,9 @@ Known weaknesses
   was not exercised, since no pin came near it (483.2 ps against 536.5 ps). Like the leaf step, it mends after
   routing what clock tree synthesis left; a buffer below each memory's clock gate at the tree's build
   (``flow/rsc_top/post_cts.tcl``) would be the general place, and would rerun the top from its tree on. Its
-  ``eco::clk_late`` repeats the arrival lookup of ``eco_clock::late`` (``eco/clock_window.tcl``) for a pin object
-  rather than a name; folding them together changes inputs of the slice's closing stages and waits for a rebuild.
+  ``eco::clk_late`` repeats the arrival lookup of ``eco_clock::late`` (``eco/clock_window.tcl``, loaded in the same
+  round), which it could call with the pin's name instead; that edit reruns the top's closing rounds and everything
+  after them (about 3 h), so it waits for a rebuild that has another reason.
 - Nothing before sign-off measures clock slew at the typical corner: the flow's repairs and the rounds hold clock
   nets to the Liberty limit only, and the 60 ps limit was first met in sign-off (run top-a0-reset2).
 - The clock pins of the south band's clock gates read up to 159.4 ps of slew at the typical corner (the net
